@@ -1,0 +1,313 @@
+Bromo-RTE plan
+==============
+
+Bromo-RTE is the retransmit engine of a storage target NIC. It keeps, for each of
+1,024 NVMe/TCP connections, the cumulative ACK, four SACK blocks and the eight PDUs
+that are still outstanding. When an ACK from the peer shows a hole, the engine finds
+the PDU that holds the first missing byte and resends that whole PDU from host memory
+with fresh CRC32C digests. When the cumulative ACK passes the data digest of a
+command's last PDU, the engine releases that command's completion. Two engines sit on
+each NIC, one per 400GbE port.
+
+The block is one flat level, ``bromo_rte``, in ASAP7 at 1.475 GHz (678 ps) at SS
+0.63 V 100 C. What you see at the ports is specified in the Bromo-RTE interface page.
+This page describes how the engine is built, its floorplan and its clock and power
+plans, and derives the main sizes and margins.
+
+Organisation
+------------
+
+The connections are held in ``NUM_SLICES`` slices of 256 connections each (2 to 4,
+default 4). The top bits of the connection number select the slice. Each slice has a
+SACK scoreboard, a hole-to-PDU search, retirement and eleven single-port memories.
+Shared logic takes the West ports, arbitrates resends, builds them from host memory and
+merges completions onto the South port.
+
+=========================  ===========================================================
+Module                     Job
+=========================  ===========================================================
+``bromo_rte``              top, reset pin register, port registers, slice array
+``rte_ack_ingress``        West ACK port, splits ACKs from configuration words
+``rte_append_ingress``     West append port, routes each record to its slice
+``rte_cfg_decoder``        configuration registers, counters, open and close, errors
+``rte_slice``              one slice, its memories, search buffers, queues and fence
+``rte_slice_sched``        operation queues, memory slots, forwarding, interlock, sweep
+``rte_sack_scoreboard``    merge of an ACK into the stored state, holes and flags
+``rte_retire``             records covered by the cumulative ACK, ring tail, completions
+``rte_hole_search``        one hole per cycle mapped to its PDU record
+``rte_resend_arbiter``     round robin over the slices' resend queues
+``rte_resend_builder``     fetches, in-order data, realignment, digests, segment beats
+``rte_crc32c``             CRC32C of one beat with any first and last byte
+``rte_cpl_egress``         completions, errors and configuration responses to South
+``rte_sram_256x128``,      wrappers of the kit's ``fakeram_256x128`` and
+``rte_sram_256x64``        ``fakeram_256x64``
+``rte_clock_gate``         wrapper of the kit's clock gate cell
+``rte_skid``, ``rte_fifo`` register slice and flip-flop FIFO
+=========================  ===========================================================
+
+Memories
+--------
+
+Each slice has eleven single-port macros, all addressed by the connection's index
+within the slice.
+
+=====================  ====================  =========================================
+Instance               Macro                 Holds
+=====================  ====================  =========================================
+``u_rec0`` to          ``fakeram_256x128``   PDU record of ring slot 0 to 7
+``u_rec7``
+``u_sack_lo``          ``fakeram_256x128``   SACK blocks 0 and 1
+``u_sack_hi``          ``fakeram_256x128``   SACK blocks 2 and 3
+``u_state``            ``fakeram_256x64``    cumulative ACK, ring tail and fill, open
+                                             flag, stored block count, and the
+                                             reported flag and 2-bit count of each hole
+=====================  ====================  =========================================
+
+The state word is 64 bits: the cumulative ACK (32), the ring tail (3) and the number of
+records held (4), the open flag, the number of stored SACK blocks (3), and three bits for
+each of the four holes (12), with 9 bits spare. An all-zero word is a closed connection,
+so the reset sweep writes zeros.
+
+The macro's only timing view is typical: 218 ps from clock to output and 50 ps of setup
+and hold. Sign-off derates a typical-only view by 10%, so the design plans with 240 ps
+and 55 ps. Figures that rest on this view are estimates. The kit's simulation model ORs
+a write into the old word and drives X while the enable is low, so simulation uses the
+project's own model of each macro (``tb/macros``), which writes the word and holds the
+last read data.
+
+Slice pipeline
+--------------
+
+A slice runs one operation every two cycles. An operation is an ACK, an append, an open
+or close, or a reset sweep step. Reads happen on even cycles and writes on odd cycles,
+so one read and one write fit into each two-cycle turn. Cycles count from the ACK's
+transfer at the West port.
+
+=====  ==============  ===============================================================
+Cycle  Stage           Work
+=====  ==============  ===============================================================
+1      ingress         port register
+2      dispatch        kind and slice decode, into the slice's queue
+3      issue           operation chosen, address and enables into the macro pins
+4      read            all eleven macros read, data registered beside each macro
+5      merge 1         forwarding mux, new cumulative ACK, clip, compare matrices,
+                       record ends
+6      merge 2         union, four lowest blocks kept, retirement, holes with their
+                       flags and counts, new state word registered
+7      holes           holes due for report go to a search buffer, write-back
+8      compare 1       hole start minus each record's start, modulo 2^32
+9      compare 2       offset below length, one-hot hit, record select
+10     resend queue    slice resend queue, bypassed when empty
+11     arbiter         grant
+12     builder         fetch tag, metadata FIFO
+13     north port      ``dreq_valid``
+=====  ==============  ===============================================================
+
+The latency from an ACK to its fetch request is 13 cycles against the limit of 16.
+
+Merge 2 of one operation feeds merge 1 of the next operation two cycles later, which
+is the one timing loop of the slice. The next operation read its memories before this
+write-back, so when it is an ACK for the same connection it takes the state word and
+the SACK blocks from the merge-2 register (the forwarding register). Any older
+operation has already written back, so forwarding is one deep. The reported flags and
+counts are formed in merge 2, so the forwarded word and the written word both carry
+them. An operation that follows an append, open or close of the same connection waits
+one turn instead of forwarding, because an append writes a record that the next read
+would miss.
+
+ACKs, appends and configuration operations wait in separate queues. The scheduler
+shares the turns among the queues, so that ACKs at the full rate cannot hold back an
+append or a close. An append whose ring already holds eight records is never dropped.
+It stays at the head of the slice's append queue and is retried after a later ACK for
+its connection, because the framer can see the ACK that frees a slot before the engine
+does.
+
+The eight records are read with the state into a capture register of 1,024 bits that
+retirement uses. When the ACK has holes to report, merge 2 copies the records into one
+of two search buffers of 1,024 bits, and the search of that ACK's holes uses this copy.
+A later read would be wrong, because an append can reuse a slot once the tail has moved.
+Each buffer is held from cycle 7 to cycle 10, so two buffers carry two holes per ACK at
+one ACK per two cycles. A slice whose search buffers are both held stops issuing ACKs.
+
+The record compare is split by ring slot. Each record's subtract and compare sit in the
+channel beside its macro, and only the hit flags and the selected 128-bit record leave
+the channel, so the 1,024-bit record bus stays inside the slice's channels.
+
+Completion fence
+----------------
+
+A close is answered, and a completion released, only after every resend that its slice
+queued before it has left the East port, so the host never frees a buffer that a fetch
+still reads. Each slice counts the holes that enter its search and the holes that are
+finished: those that the search drops or merges and the resends whose last beat leaves
+the East port. A completion or close response records the first count when it is formed
+in merge 2, and leaves the slice's completion queue once the second count has caught up.
+A completion with no resend ahead of it leaves at once. The fence is per slice, so it
+can also wait for another connection's resend in the same slice, which costs latency
+only.
+
+Shared resend path
+------------------
+
+The arbiter gives one grant per cycle. The builder issues one fetch request per cycle
+while fewer than 16 fetches are outstanding. Sixteen PDUs of 4 KB are 64 KB, or 2,048
+cycles of payload at 32 bytes per cycle, so they cover a host round trip of about
+1.4 us at the full payload rate. Shorter PDUs need a shorter round trip. DMA data
+returns in request order with an 8-bit tag, which is checked against the metadata FIFO.
+
+The builder realigns the data so that the PDU starts at byte 0 of its first beat,
+computes the header digest over the header and the data digest from the data offset to
+the last data byte, and writes each digest over its field. A digest field can straddle
+two beats, so the output beats are delayed by the CRC latency and patched.
+``rte_crc32c`` takes a 32-byte beat with any first and last valid byte and is pipelined
+over at least two stages.
+
+Reset
+-----
+
+``rst_n`` is registered once at the pin and once more in each slice and for the shared
+logic, so it reaches every control register two cycles after the pin. Every ready and
+valid output is gated by the pin register, so it falls in the cycle after ``rst_n``
+falls. The minimum reset length is four cycles: two cycles to reach every register and
+two cycles in which the pipeline registers, queues and skid buffers are held clear.
+After the reset each slice writes one state word per cycle in both slots for 256 cycles,
+and the ready outputs stay low until the sweep ends.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is high, sized at RTL freeze for 63%
+utilization, counting cells and macros over the core.
+
+=====================================  ==========================================
+Item                                   Size
+=====================================  ==========================================
+40 macros of 256x128, 16.72 x 84 um    56,179 um2
+4 macros of 256x64, 16.72 x 42 um      2,809 um2
+cells, first estimate (84,000)         16,100 um2
+core at 63% utilization                119,200 um2
+core, 1.3 to 1                         394 x 303 um
+=====================================  ==========================================
+
+The macros stand upright (R0 or MY), so that their M4 pins leave in M4's horizontal
+direction, with their pin edges facing vertical channels. Two columns of macros face
+each other across one channel, and the backs of neighbouring pairs abut. Each slice is a
+vertical stripe of two facing pairs, three macros high, that holds its eight record
+macros, its two SACK macros and its state macro. Its scheduler, capture registers and
+compares sit in its two channels.
+
+====================================  =========================================
+Item                                  Width
+====================================  =========================================
+16 macro columns of 16.72 um          267.5 um
+8 channels of 13 um                   104.0 um
+ingress channel at the west edge      12.0 um
+total                                 383.5 um, 10.5 um under the core width
+====================================  =========================================
+
+Three macros are 252 um high, which leaves 51 um of the core height to a north strip
+and a south strip. The north strip holds the arbiter and the builder under the North
+pins and runs to the northeast corner for the East pins. The south strip holds the
+completion egress, the reset registers and the clock trunk. The stripes run west to
+east, slice 0 at the west. Only M1 to M4 are blocked over a macro, so buses that cross a
+stripe run over the macros on M5 to M7.
+
+=====================  ==============================================================
+Rule                   Value
+=====================  ==============================================================
+pins                   ``ack_`` and ``app_`` west, ``dreq_`` and ``drsp_`` north,
+                       ``seg_`` east, ``cpl_``, ``rst_n`` and ``scan_`` south, ``clk``
+                       at the southwest corner
+macro orientation      R0 or MY
+channels               13 um, eight of them, and a 12 um ingress channel
+halos                  a placement keep-out around each macro
+signal layers          M1 to M7
+supply layers          M1 and M2 rails, M8 and M9 mesh
+=====================  ==============================================================
+
+Port budgets
+------------
+
+A port budget is the delay outside the block. The share left inside is the period less
+the budget and the 20 ps setup uncertainty. Budgets count from the mean clock arrival
+at the registers, and registers on port paths must lie within 30 ps of that mean.
+
+=========  ===========  ===========  ============
+Interface  Budget (ps)  Inside (ps)  Edge
+=========  ===========  ===========  ============
+``ack_``   340          318          west
+``app_``   270          388          west
+``dreq_``  305          353          north
+``drsp_``  305          353          north
+``seg_``   270          388          east
+``cpl_``   370          288          south
+=========  ===========  ===========  ============
+
+Every input goes straight into a port register and every output comes straight from
+one, so the inside share holds a wire across the strip and a buffer or two.
+
+Clock plan
+----------
+
+The clock enters at the southwest corner, so the farthest sinks are about 690 um of
+wire away. Every flip-flop and every macro clock pin must be reached within 380 ps at
+every corner, with skew within 60 ps counting the macro clock pins as sinks. A trunk
+runs from the pin to the die centre on M6 (horizontal) and M7 (vertical) with a
+double-width, double-spacing rule, an H-tree runs from there to sixteen regions (four
+per stripe and strip), and local trees hang below it. Clock buffers and gates are
+SLVT, because LVT clock cells miss the insertion budget.
+
+=======================  ==========
+Share at SS              Delay (ps)
+=======================  ==========
+trunk                    130
+H-tree                   115
+clock gate and leaf      95
+late derate of 5%        17
+margin                   23
+total                    380
+=======================  ==========
+
+The leaf share follows from the 60 ps clock-pin slew limit at TT, which allows about
+40 flip-flops on one clock gate. Each 256x128 macro has 139 input pins that need 55 ps
+of hold at every corner, and hold buffers must stay under 7% of the cell area, so the
+macro clock pins are scheduled about 25 ps ahead of the register mean, within the
+60 ps skew. Clock gates come from ``rte_clock_gate`` on every wide register with an
+enable, with the test enable on ``scan_en``. In ``shift`` every gate is open.
+
+Power plan
+----------
+
+The core rails are on M1 and M2. The mesh is on M8 and M9 over the whole core, joined
+to the rails and to the macros' M4 supply pins by via stacks. The block's supply pins
+are its M9 straps.
+
+=====================================  =========
+Item                                   Value
+=====================================  =========
+40 macros of 256x128 at 5 mW           200 mW
+4 macros of 256x64 at 3 mW             12 mW
+static IR drop limit per rail at TT    3%
+=====================================  =========
+
+At most 25% of the cells may be SLVT. The clock tree needs about 2%.
+
+Scan
+----
+
+Full scan with 32 chains (``scan_in``, ``scan_out``, ``scan_en``), stitched by location
+after the first global placement, so that no chain crosses a slice stripe more than
+once. ASAP7's scan flops have only an inverted output and no asynchronous reset, so the
+chains invert and every reset is synchronous. The scan ports stand in the RTL with the
+outputs tied low, so the RTL, the netlist and the LEF have the same ports. In ``shift``
+(200 MHz, ``scan_en`` high) every clock gate is open. Functional state is lost after a
+shift, so a reset must come before functional traffic.
+
+Verification
+------------
+
+The interface page and a transaction-level reference model in SystemVerilog came before
+the RTL. The testbench, written from the interface page, compares the engine with the
+model on every port. Where the specification leaves the order free, it compares each
+slice's stream or the set of words. Two Murphi models check the protocol of one
+connection and the slice pipeline cycle by cycle; they are described on the models page.

@@ -230,7 +230,7 @@ connection closed                        dropped, counted in DROP_CLOSED_APPEND
 connection not present                   dropped, counted in DROP_CONNECTION
 =======================================  ===============================================
 
-Each slice has its own append queue of four words. ``app_ready`` falls only while the
+Each slice has its own append queue of two words. ``app_ready`` falls only while the
 word at the port is addressed to a slice whose append queue is full, so a waiting
 append holds up only later appends at the port.
 
@@ -315,7 +315,8 @@ A completion is released when the cumulative ACK covers the end of a record whos
 ``last`` bit is set, or when such a record is appended already covered. A completion,
 and the response to an open or close, is held until every resend that its slice
 queued before it has left the East port. Holes still in the slice's search count as
-queued. The target controller can therefore free a command's buffer at once. A
+queued, and so do the holes of the ACK that releases the completion. The target
+controller can therefore free a command's buffer at once. A
 completion with no such resend ahead of it is not held.
 
 The South port carries completions, configuration responses and errors.

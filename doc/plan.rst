@@ -79,55 +79,71 @@ Slice pipeline
 --------------
 
 A slice runs one operation every two cycles. An operation is an ACK, an append, an open
-or close, or a reset sweep step. Reads happen on even cycles and writes on odd cycles,
-so one read and one write fit into each two-cycle turn. Cycles count from the ACK's
-transfer at the West port.
+or close, or a reset sweep step. The macros sample a read address at the end of odd
+cycles and a write at the end of even cycles, so one read and one write fit into each
+two-cycle turn. Cycles count from the ACK's transfer at the West port.
 
 =====  ==============  ===============================================================
 Cycle  Stage           Work
 =====  ==============  ===============================================================
 1      ingress         port register
-2      dispatch        kind and slice decode, into the slice's queue
-3      issue           operation chosen, address and enables into the macro pins
-4      read            all eleven macros read, data registered beside each macro
-5      merge 1         forwarding mux, new cumulative ACK, clip, compare matrices,
-                       record ends
+2      dispatch        kind and slice decode; the scheduler picks an operation on its
+                       issue cycle and drives address and read enables into the macros
+3      read            all eleven macros read
+4      capture         read data registered beside each macro; state and SACK blocks
+                       taken from merge 2 or a pending write-back where they are newer
+5      merge 1         new cumulative ACK, edges placed against it, compare matrices,
+                       record ends against both ACKs
 6      merge 2         union, four lowest blocks kept, retirement, holes with their
-                       flags and counts, new state word registered
-7      holes           holes due for report go to a search buffer, write-back
-8      compare 1       hole start minus each record's start, modulo 2^32
-9      compare 2       offset below length, one-hot hit, record select
-10     resend queue    slice resend queue, bypassed when empty
+                       flags and counts, new state word registered, records copied
+                       into a search buffer
+7      holes           write-back registers loaded, first hole to the search, completion
+                       entry queued
+8      compare 1       write-back reaches the macros; hole start minus each record's
+                       start, modulo 2^32
+9      compare 2       offset below length, one-hot hit, record select, into the slice
+                       resend queue
+10     resend queue    ``resend_valid`` from the slice, queue bypassed when empty
 11     arbiter         grant
 12     builder         fetch tag, metadata FIFO
 13     north port      ``dreq_valid``
 =====  ==============  ===============================================================
 
-The latency from an ACK to its fetch request is 13 cycles against the limit of 16.
+An ACK that reaches its slice on the cycle between two issue cycles waits one cycle, so
+the latency from an ACK to its fetch request is 13 or 14 cycles against the limit of 16.
+The write-back is one cycle later than a plain count of stages suggests, because a write
+four cycles after the read would fall on a read cycle. The state and blocks of an
+operation two turns older are therefore taken from the write-back registers as well.
 
 Merge 2 of one operation feeds merge 1 of the next operation two cycles later, which
 is the one timing loop of the slice. The next operation read its memories before this
 write-back, so when it is an ACK for the same connection it takes the state word and
 the SACK blocks from the merge-2 register (the forwarding register). Any older
-operation has already written back, so forwarding is one deep. The reported flags and
-counts are formed in merge 2, so the forwarded word and the written word both carry
-them. An operation that follows an append, open or close of the same connection waits
-one turn instead of forwarding, because an append writes a record that the next read
-would miss.
+operation has already written back or sits in the write-back registers, which are
+forwarded the same way. Forwarding loads the capture registers at the end of cycle 4
+from merge 2's result, so merge 1 has no forwarding mux in its path. The reported flags
+and counts are formed in merge 2, so the forwarded word and the written word both carry
+them. An operation that follows an open or close of the same connection waits one turn
+instead of forwarding, and one that follows an append waits two turns, because an
+append writes a record that the next reads would miss.
 
-ACKs, appends and configuration operations wait in separate queues. The scheduler
+ACKs, appends and configuration operations wait in separate queues of two entries each,
+bypassed when empty. The scheduler
 shares the turns among the queues, so that ACKs at the full rate cannot hold back an
 append or a close. An append whose ring already holds eight records is never dropped.
-It stays at the head of the slice's append queue and is retried after a later ACK for
-its connection, because the framer can see the ACK that frees a slot before the engine
-does.
+It stays at the head of the slice's append queue and is retried after a later operation
+of its connection has passed merge 2, because the framer can see the ACK that frees a
+slot before the engine does. One append per slice is in flight at a time.
 
 The eight records are read with the state into a capture register of 1,024 bits that
 retirement uses. When the ACK has holes to report, merge 2 copies the records into one
 of two search buffers of 1,024 bits, and the search of that ACK's holes uses this copy.
 A later read would be wrong, because an append can reuse a slot once the tail has moved.
 Each buffer is held from cycle 7 to cycle 10, so two buffers carry two holes per ACK at
-one ACK per two cycles. A slice whose search buffers are both held stops issuing ACKs.
+one ACK per two cycles. The search stalls when the slice's resend queue (two entries) is
+full. An ACK that reaches merge 2 while both buffers are held keeps its records in the
+capture register and its holes in a deferred register until a buffer frees, and the
+operation behind it is cancelled and issued again.
 
 The record compare is split by ring slot. Each record's subtract and compare sit in the
 channel beside its macro, and only the hit flags and the selected 128-bit record leave

@@ -66,9 +66,10 @@ package rte_pkg;
 
   typedef logic [31:0] seq_t;
 
+  // Left edge in the low half
   typedef struct packed {
-    seq_t left;
     seq_t right;
+    seq_t left;
   } sack_block_t;
 
   // ACK word, bit 0 is kind

@@ -1,0 +1,678 @@
+// Connection slice
+
+module rte_slice
+  import rte_pkg::*;
+#(
+  parameter int SLICE_INDEX = 0
+) (
+  input  logic                clk,
+  input  logic                reset_pin,
+  input  logic                scan_en,
+  input  logic                ack_valid,
+  output logic                ack_ready,
+  input  slice_ack_t          ack_op,
+  input  logic                app_valid,
+  output logic                app_ready,
+  input  slice_append_t       app_op,
+  input  logic                cfg_valid,
+  output logic                cfg_ready,
+  input  slice_config_t       cfg_op,
+  output logic                resend_valid,
+  input  logic                resend_ready,
+  output resend_t             resend,
+  input  logic                resend_done,
+  output logic                cpl_valid,
+  input  logic                cpl_ready,
+  output cpl_word_t           cpl,
+  input  logic [1:0]          repeat_threshold,
+  output logic [COUNTERS-1:0] event_pulse,
+  output logic [9:0]          event_connection,
+  output logic                swept
+);
+
+  localparam int COMPLETION_DEPTH = 3;
+
+  // Completion queue entry, one ACK's released slots from the old tail on, or a single word
+  typedef struct packed {
+    logic                        response;
+    logic [RING_SLOTS-1:0]       mask;
+    logic [RING_SLOTS-1:0][15:0] id;
+    logic [7:0]                  index;
+    logic [7:0]                  fence;
+  } completion_entry_t;
+
+  // Slice reset register
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= reset_pin;
+  end
+
+  // Scheduler
+  logic                  operation_hold;
+  logic                  freeze;
+  logic                  frozen;
+  logic [7:0]            memory_address;
+  logic                  memory_read;
+  logic                  write_state;
+  logic                  write_sack;
+  logic [RING_SLOTS-1:0] write_record;
+  logic                  sweeping;
+  logic                  capture_load;
+  logic                  bypass_state;
+  logic                  bypass_sack;
+  logic                  m1_valid;
+  logic [1:0]            m1_kind;
+  logic [7:0]            m1_index;
+  slice_ack_t            m1_ack;
+  record_t               m1_record;
+  seq_t                  m1_initial;
+  logic [7:0]            m1_tag;
+  logic                  capture_forward;
+  logic                  merge_valid;
+  logic [1:0]            merge_kind;
+  logic [15:0]           append_command_id;
+
+  // Merge 2 result
+  logic                        m2_valid;
+  logic [1:0]                  m2_kind;
+  logic [7:0]                  m2_index;
+  logic [7:0]                  m2_tag;
+  state_word_t                 m2_state;
+  logic [255:0]                m2_sack;
+  logic                        m2_write_state;
+  logic                        m2_write_sack;
+  logic                        m2_write_record;
+  logic [2:0]                  m2_slot;
+  record_t                     m2_record;
+  logic                        m2_append_wait;
+  logic [SACK_BLOCKS-1:0]      m2_hole_report;
+  seq_t [SACK_BLOCKS-1:0]      m2_hole_start;
+  logic [RING_SLOTS-1:0]       m2_release;
+  logic                        m2_append_release;
+  logic                        m2_respond;
+  logic [COUNTERS-1:0]         m2_event;
+  logic [2:0]                  m2_invalid_count;
+  state_word_t                 m2_next_state;
+  logic [255:0]                m2_next_sack;
+
+  rte_slice_sched u_sched (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .ack_valid         (ack_valid),
+    .ack_ready         (ack_ready),
+    .ack_op            (ack_op),
+    .app_valid         (app_valid),
+    .app_ready         (app_ready),
+    .app_op            (app_op),
+    .cfg_valid         (cfg_valid),
+    .cfg_ready         (cfg_ready),
+    .cfg_op            (cfg_op),
+    .operation_hold    (operation_hold),
+    .freeze            (freeze),
+    .frozen            (frozen),
+    .m2_valid          (m2_valid),
+    .m2_kind           (m2_kind),
+    .m2_index          (m2_index),
+    .m2_write_state    (m2_write_state),
+    .m2_write_sack     (m2_write_sack),
+    .m2_write_record   (m2_write_record),
+    .m2_slot           (m2_slot),
+    .m2_append_wait    (m2_append_wait),
+    .memory_address    (memory_address),
+    .memory_read       (memory_read),
+    .write_state       (write_state),
+    .write_sack        (write_sack),
+    .write_record      (write_record),
+    .sweeping          (sweeping),
+    .swept             (swept),
+    .capture_load      (capture_load),
+    .bypass_state      (bypass_state),
+    .bypass_sack       (bypass_sack),
+    .m1_valid          (m1_valid),
+    .m1_kind           (m1_kind),
+    .m1_index          (m1_index),
+    .m1_ack            (m1_ack),
+    .m1_record         (m1_record),
+    .m1_initial        (m1_initial),
+    .m1_tag            (m1_tag),
+    .capture_forward   (capture_forward),
+    .merge_valid       (merge_valid),
+    .merge_kind        (merge_kind),
+    .append_command_id (append_command_id)
+  );
+
+  // Write-back data, zero during the sweep
+  logic         state_write_clk;
+  logic         sack_write_clk;
+  logic         record_write_clk;
+  state_word_t  state_write_data;
+  logic [255:0] sack_write_data;
+  record_t      record_write_data;
+
+  rte_clock_gate u_state_write_gate (
+    .clk         (clk),
+    .enable      (sweeping || (m2_valid && m2_write_state)),
+    .test_enable (scan_en),
+    .gated_clk   (state_write_clk)
+  );
+
+  rte_clock_gate u_sack_write_gate (
+    .clk         (clk),
+    .enable      (sweeping || (m2_valid && m2_write_sack)),
+    .test_enable (scan_en),
+    .gated_clk   (sack_write_clk)
+  );
+
+  rte_clock_gate u_record_write_gate (
+    .clk         (clk),
+    .enable      (sweeping || (m2_valid && m2_write_record)),
+    .test_enable (scan_en),
+    .gated_clk   (record_write_clk)
+  );
+
+  always_ff @(posedge state_write_clk) begin
+    state_write_data <= sweeping ? '0 : m2_state;
+  end
+
+  always_ff @(posedge sack_write_clk) begin
+    sack_write_data <= sweeping ? '0 : m2_sack;
+  end
+
+  always_ff @(posedge record_write_clk) begin
+    record_write_data <= sweeping ? '0 : m2_record;
+  end
+
+  // Memories
+  logic [RING_SLOTS-1:0]        record_enable;
+  logic [RING_SLOTS-1:0][127:0] record_read;
+  logic [127:0]                 sack_low_read;
+  logic [127:0]                 sack_high_read;
+  logic [63:0]                  state_read;
+
+  assign record_enable = write_record | {RING_SLOTS{memory_read}};
+
+  rte_sram_256x128 u_rec0 (
+    .clk          (clk),
+    .chip_enable  (record_enable[0]),
+    .write_enable (write_record[0]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[0])
+  );
+
+  rte_sram_256x128 u_rec1 (
+    .clk          (clk),
+    .chip_enable  (record_enable[1]),
+    .write_enable (write_record[1]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[1])
+  );
+
+  rte_sram_256x128 u_rec2 (
+    .clk          (clk),
+    .chip_enable  (record_enable[2]),
+    .write_enable (write_record[2]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[2])
+  );
+
+  rte_sram_256x128 u_rec3 (
+    .clk          (clk),
+    .chip_enable  (record_enable[3]),
+    .write_enable (write_record[3]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[3])
+  );
+
+  rte_sram_256x128 u_rec4 (
+    .clk          (clk),
+    .chip_enable  (record_enable[4]),
+    .write_enable (write_record[4]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[4])
+  );
+
+  rte_sram_256x128 u_rec5 (
+    .clk          (clk),
+    .chip_enable  (record_enable[5]),
+    .write_enable (write_record[5]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[5])
+  );
+
+  rte_sram_256x128 u_rec6 (
+    .clk          (clk),
+    .chip_enable  (record_enable[6]),
+    .write_enable (write_record[6]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[6])
+  );
+
+  rte_sram_256x128 u_rec7 (
+    .clk          (clk),
+    .chip_enable  (record_enable[7]),
+    .write_enable (write_record[7]),
+    .address      (memory_address),
+    .write_data   (record_write_data),
+    .read_data    (record_read[7])
+  );
+
+  rte_sram_256x128 u_sack_lo (
+    .clk          (clk),
+    .chip_enable  (memory_read || write_sack),
+    .write_enable (write_sack),
+    .address      (memory_address),
+    .write_data   (sack_write_data[127:0]),
+    .read_data    (sack_low_read)
+  );
+
+  rte_sram_256x128 u_sack_hi (
+    .clk          (clk),
+    .chip_enable  (memory_read || write_sack),
+    .write_enable (write_sack),
+    .address      (memory_address),
+    .write_data   (sack_write_data[255:128]),
+    .read_data    (sack_high_read)
+  );
+
+  rte_sram_256x64 u_state (
+    .clk          (clk),
+    .chip_enable  (memory_read || write_state),
+    .write_enable (write_state),
+    .address      (memory_address),
+    .write_data   (state_write_data),
+    .read_data    (state_read)
+  );
+
+  // Read registers beside each macro, kept while the search has no buffer free
+  logic capture_record;
+
+  assign capture_record = capture_load && !freeze;
+
+  record_t [RING_SLOTS-1:0] record_capture;
+  logic [127:0]             sack_low_capture;
+  logic [127:0]             sack_high_capture;
+  state_word_t              state_capture;
+
+  for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_capture
+    logic    gated_clk;
+    record_t captured;
+
+    rte_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_record),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      captured <= record_read[slot];
+    end
+
+    assign record_capture[slot] = captured;
+  end
+
+  logic sack_low_clk;
+  logic sack_high_clk;
+  logic state_clk;
+
+  rte_clock_gate u_sack_low_gate (
+    .clk         (clk),
+    .enable      (capture_record),
+    .test_enable (scan_en),
+    .gated_clk   (sack_low_clk)
+  );
+
+  rte_clock_gate u_sack_high_gate (
+    .clk         (clk),
+    .enable      (capture_record),
+    .test_enable (scan_en),
+    .gated_clk   (sack_high_clk)
+  );
+
+  rte_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (capture_record),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  // Take the result of the merge 2 in progress when it is an ACK of the same
+  // index, else a write-back that the memory has not yet done, else the read data
+  always_ff @(posedge sack_low_clk) begin
+    if (capture_forward) begin
+      sack_low_capture <= m2_next_sack[127:0];
+    end else if (bypass_sack) begin
+      sack_low_capture <= sack_write_data[127:0];
+    end else begin
+      sack_low_capture <= sack_low_read;
+    end
+  end
+
+  always_ff @(posedge sack_high_clk) begin
+    if (capture_forward) begin
+      sack_high_capture <= m2_next_sack[255:128];
+    end else if (bypass_sack) begin
+      sack_high_capture <= sack_write_data[255:128];
+    end else begin
+      sack_high_capture <= sack_high_read;
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
+    if (capture_forward) begin
+      state_capture <= m2_next_state;
+    end else if (bypass_state) begin
+      state_capture <= state_write_data;
+    end else begin
+      state_capture <= state_read;
+    end
+  end
+
+  // Scoreboard and retirement
+  rte_sack_scoreboard u_scoreboard (
+    .clk               (clk),
+    .reset             (reset),
+    .repeat_threshold  (repeat_threshold),
+    .m1_valid          (m1_valid),
+    .m1_kind           (m1_kind),
+    .m1_index          (m1_index),
+    .m1_ack            (m1_ack),
+    .m1_record         (m1_record),
+    .m1_initial        (m1_initial),
+    .m1_tag            (m1_tag),
+    .m1_forward        (1'b0),
+    .m1_state_read     (state_capture),
+    .m1_sack_read      ({sack_high_capture, sack_low_capture}),
+    .m1_records        (record_capture),
+    .m2_valid          (m2_valid),
+    .m2_kind           (m2_kind),
+    .m2_index          (m2_index),
+    .m2_tag            (m2_tag),
+    .m2_state          (m2_state),
+    .m2_sack           (m2_sack),
+    .m2_write_state    (m2_write_state),
+    .m2_write_sack     (m2_write_sack),
+    .m2_write_record   (m2_write_record),
+    .m2_slot           (m2_slot),
+    .m2_record         (m2_record),
+    .m2_append_wait    (m2_append_wait),
+    .m2_hole_report    (m2_hole_report),
+    .m2_hole_start     (m2_hole_start),
+    .m2_release        (m2_release),
+    .m2_append_release (m2_append_release),
+    .m2_respond        (m2_respond),
+    .m2_event          (m2_event),
+    .m2_invalid_count  (m2_invalid_count),
+    .m2_next_state     (m2_next_state),
+    .m2_next_sack      (m2_next_sack)
+  );
+
+  // Keep the old tail and the command IDs for the completions
+  logic [2:0]                  old_tail;
+  logic [RING_SLOTS-1:0][15:0] release_id;
+  logic                        release_id_clk;
+  logic                        merge_ack;
+
+  assign merge_ack = merge_valid && (merge_kind == OPERATION_ACK);
+
+  always_ff @(posedge clk) begin
+    if (m1_valid) begin
+      old_tail <= state_capture.tail;
+    end
+  end
+
+  rte_clock_gate u_release_id_gate (
+    .clk         (clk),
+    .enable      (merge_ack),
+    .test_enable (scan_en),
+    .gated_clk   (release_id_clk)
+  );
+
+  always_ff @(posedge release_id_clk) begin
+    for (int slot = 0; slot < RING_SLOTS; slot++) begin
+      release_id[slot] <= record_capture[slot].command_id;
+    end
+  end
+
+  // Search buffers, loaded from the capture register in merge 2
+  logic [1:0]                    load_buffer;
+  record_t [1:0][RING_SLOTS-1:0] buffer_record;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_search_buffer
+    for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_slot
+      logic    gated_clk;
+      record_t stored;
+
+      rte_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load_buffer[buffer]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        stored <= record_capture[slot];
+      end
+
+      assign buffer_record[buffer][slot] = stored;
+    end
+  end
+
+  // Hole search
+  logic       hole_valid;
+  logic       result_valid;
+  logic       result_ready;
+  resend_t    result;
+  logic       retire;
+  logic       no_record;
+  logic [7:0] no_record_index;
+
+  assign hole_valid = m2_valid && (m2_kind == OPERATION_ACK);
+
+  rte_hole_search #(
+    .SLICE_INDEX (SLICE_INDEX)
+  ) u_search (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .merge_ack       (merge_ack),
+    .load_buffer     (load_buffer),
+    .freeze          (freeze),
+    .frozen          (frozen),
+    .buffer_record   (buffer_record),
+    .hole_valid      (hole_valid),
+    .hole_report     (m2_hole_report),
+    .hole_start      (m2_hole_start),
+    .hole_tail       (m2_state.tail),
+    .hole_used       (m2_state.used),
+    .hole_index      (m2_index),
+    .result_valid    (result_valid),
+    .result_ready    (result_ready),
+    .result          (result),
+    .retire          (retire),
+    .no_record       (no_record),
+    .no_record_index (no_record_index)
+  );
+
+  // Slice resend queue of two
+  rte_skid #(
+    .WIDTH ($bits(resend_t))
+  ) u_resend_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (result_valid),
+    .in_ready  (result_ready),
+    .in_data   (result),
+    .out_valid (resend_valid),
+    .out_ready (resend_ready),
+    .out_data  (resend)
+  );
+
+  // Fence counters
+  logic [7:0] queued_count;
+  logic [7:0] queued_next;
+  logic [7:0] finished_count;
+  logic [2:0] new_holes;
+
+  always_comb begin
+    new_holes = '0;
+    for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
+      new_holes = new_holes + 3'(m2_hole_report[hole]);
+    end
+  end
+
+  assign queued_next = queued_count + (hole_valid ? 8'(new_holes) : 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued_count   <= '0;
+      finished_count <= '0;
+    end else begin
+      queued_count   <= queued_next;
+      finished_count <= finished_count + 8'(retire) + 8'(resend_done);
+    end
+  end
+
+  // Completion queue
+  logic                                  completion_push;
+  logic                                  completion_push_ready;
+  logic                                  completion_stored;
+  logic                                  completion_pop;
+  completion_entry_t                     completion_in;
+  completion_entry_t                     completion_head;
+  logic [$clog2(COMPLETION_DEPTH+1)-1:0] completion_count;
+
+  assign completion_push = m2_valid && ((m2_release != '0) || m2_append_release || m2_respond);
+
+  always_comb begin
+    completion_in       = '0;
+    completion_in.index = m2_index;
+    completion_in.fence = queued_next;
+    if (m2_respond) begin
+      completion_in.response = 1'b1;
+      completion_in.mask     = RING_SLOTS'(1);
+      completion_in.id[0]    = {8'd0, m2_tag};
+    end else if (m2_append_release) begin
+      completion_in.mask  = RING_SLOTS'(1);
+      completion_in.id[0] = append_command_id;
+    end else begin
+      for (int step = 0; step < RING_SLOTS; step++) begin
+        completion_in.mask[step] = m2_release[old_tail + 3'(step)];
+        completion_in.id[step]   = release_id[old_tail + 3'(step)];
+      end
+    end
+  end
+
+  rte_fifo #(
+    .WIDTH ($bits(completion_entry_t)),
+    .DEPTH (COMPLETION_DEPTH)
+  ) u_completion_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push_valid (completion_push),
+    .push_ready (completion_push_ready),
+    .push_data  (completion_in),
+    .pop_valid  (completion_stored),
+    .pop_ready  (completion_pop),
+    .pop_data   (completion_head),
+    .count      (completion_count)
+  );
+
+  // Send the released slots of the head entry in ring order
+  logic [RING_SLOTS-1:0] served;
+  logic [RING_SLOTS-1:0] remaining;
+  logic [RING_SLOTS-1:0] next_slot;
+  logic [15:0]           next_id;
+  logic [7:0]            fence_distance;
+  logic                  fence_clear;
+
+  assign remaining = completion_head.mask & ~served;
+  assign next_slot = remaining & (~remaining + 1'b1);
+
+  always_comb begin
+    next_id = '0;
+    for (int step = 0; step < RING_SLOTS; step++) begin
+      next_id = next_id | ({16{next_slot[step]}} & completion_head.id[step]);
+    end
+  end
+
+  // Hold the head until the resends queued before it have left
+  assign fence_distance = finished_count - completion_head.fence;
+  assign fence_clear    = fence_distance < 8'd128;
+
+  assign cpl_valid      = completion_stored && fence_clear;
+  assign completion_pop = cpl_valid && cpl_ready && (remaining == next_slot);
+
+  always_comb begin
+    cpl            = '0;
+    cpl.status     = STATUS_OK;
+    cpl.id         = next_id;
+    cpl.connection = {2'(SLICE_INDEX), completion_head.index};
+    cpl.kind       = completion_head.response ? CPL_CONFIG : CPL_COMPLETION;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      served <= '0;
+    end else if (completion_pop) begin
+      served <= '0;
+    end else if (cpl_valid && cpl_ready) begin
+      served <= served | next_slot;
+    end
+  end
+
+  // Hold issue while the completion queue could overflow. An operation confirmed
+  // now pushes four cycles later, and the one ahead of it may push before then.
+  assign operation_hold = (32'(completion_count) + 32'(completion_push)) > (COMPLETION_DEPTH - 2);
+
+  // Check the issue rule against overflow
+  assert property (@(posedge clk) disable iff (reset) !completion_push || completion_push_ready);
+
+  // Events, with invalid blocks beyond the first pulsed one per cycle later
+  logic [3:0] invalid_backlog;
+  logic [4:0] invalid_total;
+  logic       invalid_pulse;
+
+  assign invalid_total = 5'(invalid_backlog) + (m2_valid ? 5'(m2_invalid_count) : 5'd0);
+  assign invalid_pulse = invalid_total != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      invalid_backlog <= '0;
+      event_pulse     <= '0;
+    end else begin
+      invalid_backlog <= (invalid_total > 5'd16) ? 4'd15 : 4'(invalid_total - 5'(invalid_pulse));
+      event_pulse     <= (m2_valid ? m2_event : '0) | (COUNTERS'(no_record) << EVENT_NO_RECORD);
+      event_pulse[EVENT_INVALID_SACK] <= invalid_pulse;
+    end
+  end
+
+  // Keep the connection of the last invalid blocks for the later pulses
+  logic [7:0] invalid_index;
+
+  always_ff @(posedge clk) begin
+    if (m2_valid && (m2_invalid_count != '0)) begin
+      invalid_index <= m2_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m2_valid && (m2_event != '0)) begin
+      event_connection <= {2'(SLICE_INDEX), m2_index};
+    end else if (no_record) begin
+      event_connection <= {2'(SLICE_INDEX), no_record_index};
+    end else begin
+      event_connection <= {2'(SLICE_INDEX), invalid_index};
+    end
+  end
+
+endmodule

@@ -204,7 +204,8 @@ Connections and slices
 The top bits of a connection number select its slice (``connection[9:8]``) and the
 low eight bits select the connection within the slice. With ``NUM_SLICES`` slices,
 connections from ``256 * NUM_SLICES`` up are not present. A connection must be opened
-by a configuration word before its ACKs and appends are taken, and the framer must
+by a configuration word, and its response received, before its ACKs and appends are
+sent. The framer must
 append a connection's PDUs in sequence order, each one starting at the end of the one
 before.
 
@@ -380,15 +381,21 @@ reports no error.
 Order of requests that meet
 ---------------------------
 
+The ACK port and the append port feed separate queues in each slice, so the engine
+keeps the order within each port but not between them. An ACK and an append of one
+connection are processed in either order unless the append's slice operation has ended
+before the ACK reaches the West port, which takes a few cycles without contention. The
+outcome of each order is defined below. In the same way, send a connection's first
+append or ACK only after the response to its open.
+
 =================================================  =====================================
 Requests                                           Outcome
 =================================================  =====================================
-ACK after an append of one connection              the ACK sees the record
-append after an ACK that covers its end            covered on arrival, completion
-                                                   released if ``last``
-ACK and append at the two West ports together      order free; either order gives the
-                                                   outcome of one of the two rows above
-ACK whose hole lies in a PDU not yet appended      DROP_NO_RECORD
+append processed before an ACK of its connection   the ACK sees the record
+ACK processed before the append whose hole it      DROP_NO_RECORD for that hole
+shows
+ACK that covers the end of a PDU processed         covered on arrival, completion
+before the PDU's append                            released if ``last``
 ninth append ahead of the ACK that frees a slot    waits, then stored
 open or close with ACKs of that connection         ACKs and configuration words have
 queued                                             separate queues; each ACK is taken
@@ -399,7 +406,7 @@ two holes in one PDU, two ACKs                     two resends
 completions from several slices                    order between slices free
 configuration response behind a stalled            waits; ``ack_ready`` falls when the
 completion port                                    decoder's queue is full
-two ACKs of one connection back to back            processed in arrival order
+two ACKs of one connection                         processed in arrival order
 =================================================  =====================================
 
 Throughput and latency

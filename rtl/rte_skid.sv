@@ -44,7 +44,8 @@ module rte_skid #(
     if (give || !out_valid) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
-    if (take && !(give || !out_valid)) begin
+    // Load the spare whenever it is free, so that no port pin reaches its enable
+    if (in_ready) begin
       spare_data <= in_data;
     end
   end

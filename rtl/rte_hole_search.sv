@@ -54,14 +54,14 @@ module rte_hole_search
   logic compare_valid;
   logic compare_buffer;
   logic compare_first;
-  seq_t compare_start;
   logic match_valid;
   logic match_buffer;
   logic match_first;
   logic match_done;
+  logic select_valid;
 
-  // Hold every stage while compare 2 has a result that the resend queue cannot take
-  assign advance    = !match_valid || result_ready;
+  // Hold every stage while the select register has a record that the resend queue cannot take
+  assign advance    = !select_valid || result_ready;
   assign match_done = match_valid && advance;
 
   // Find the live slots of the ACK in merge 2
@@ -245,7 +245,6 @@ module rte_hole_search
     if (advance) begin
       compare_buffer <= pick_buffer;
       compare_first  <= !view_started[pick_buffer];
-      compare_start  <= pick_start;
       match_buffer   <= compare_buffer;
       match_first    <= compare_first;
     end
@@ -256,41 +255,63 @@ module rte_hole_search
   record_t [RING_SLOTS-1:0] match_record;
 
   for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_slot
-    logic        slot_compare_buffer;
-    logic        slot_match_buffer;
+    logic [5:0]  slot_compare_buffer;
+    logic [3:0]  slot_match_buffer;
+    seq_t        slot_hole_start;
     seq_t        record_start;
-    seq_t        record_offset;
     logic [23:0] record_length;
     logic        record_live;
-    logic        gated_clk;
+    logic        low_borrow;
+    logic        high_same;
+    logic        high_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [25:0] low_excess;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        low_hit;
+    logic        slot_hit;
+    logic        match_hit;
 
-    // Copy the buffer select into each slot to limit its fan-out
+    // Copy the buffer select and the hole start into each slot, with several
+    // copies of the select, so that none drives more than one word
     always_ff @(posedge clk) begin
       if (advance) begin
-        slot_compare_buffer <= pick_buffer;
-        slot_match_buffer   <= slot_compare_buffer;
+        slot_compare_buffer <= {6{pick_buffer}};
+        slot_match_buffer   <= slot_compare_buffer[3:0];
+        slot_hole_start     <= pick_start;
       end
     end
 
-    assign record_start       = buffer_record[slot_compare_buffer][slot].start;
-    assign match_record[slot] = buffer_record[slot_match_buffer][slot];
-
-    rte_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (compare_valid && advance),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    // Compare 1: offset of the hole start into the record
-    always_ff @(posedge gated_clk) begin
-      record_offset <= compare_start - record_start;
-      record_length <= buffer_record[slot_compare_buffer][slot].length;
-      record_live   <= info[slot_compare_buffer].live[slot];
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign match_record[slot][32*part +: 32] = buffer_record[slot_match_buffer[part]][slot][32*part +: 32];
     end
 
-    // Compare 2: offset below the length of a live record
-    assign hit[slot] = record_live && (record_offset < {8'd0, record_length});
+    for (genvar part = 0; part < 4; part++) begin : g_start
+      assign record_start[8*part +: 8] = buffer_record[slot_compare_buffer[part]][slot].start[8*part +: 8];
+    end
+
+    assign record_length = buffer_record[slot_compare_buffer[4]][slot].length;
+    assign record_live   = info[slot_compare_buffer[5]].live[slot];
+
+    // Compare 1: the hole start lies in the record when its offset into the
+    // record is below the length. The low 24 bits of the offset meet the
+    // length in one three-input adder. With a borrow out of the low bits the
+    // offset is 2^24 more than hole - start - length shows.
+    // The high byte is tested for both borrows at once.
+    assign low_borrow = slot_hole_start[23:0] < record_start[23:0];
+    assign high_same  = slot_hole_start[31:24] == record_start[31:24];
+    assign high_next  = slot_hole_start[31:24] == record_start[31:24] + 8'd1;
+    assign low_excess = {2'b00, slot_hole_start[23:0]} - {2'b00, record_start[23:0]} - {2'b00, record_length};
+    assign low_hit    = low_borrow ? (high_next && (low_excess[25:24] == 2'b10)) : (high_same && low_excess[25]);
+    assign slot_hit   = record_live && low_hit;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        match_hit <= slot_hit;
+      end
+    end
+
+    // Compare 2 takes the registered hit
+    assign hit[slot] = match_hit;
   end
 
   // Select the first hit record
@@ -298,20 +319,44 @@ module rte_hole_search
   logic                  any_hit;
   logic                  repeated;
   logic [RING_SLOTS-1:0] resent_slots;
+  resend_t               selected;
 
   assign first_hit = hit & (~hit + 1'b1);
   assign any_hit   = hit != '0;
   assign repeated  = !match_first && ((first_hit & resent_slots) != '0);
 
   always_comb begin
-    result.record = '0;
+    selected.record = '0;
     for (int slot = 0; slot < RING_SLOTS; slot++) begin
-      result.record = result.record | ({128{first_hit[slot]}} & match_record[slot]);
+      selected.record = selected.record | ({128{first_hit[slot]}} & match_record[slot]);
     end
-    result.connection = {2'(SLICE_INDEX), info[match_buffer].index};
+    selected.connection = {2'(SLICE_INDEX), info[match_buffer].index};
   end
 
-  assign result_valid = match_valid && any_hit && !repeated;
+  // Register the selected record, so that the select and the resend queue
+  // sit in separate cycles
+  logic select_clk;
+
+  rte_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (match_done),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    result <= selected;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else if (advance) begin
+      select_valid <= match_valid && any_hit && !repeated;
+    end
+  end
+
+  assign result_valid = select_valid;
 
   // Merge holes of one ACK that fall in one record
   always_ff @(posedge clk) begin

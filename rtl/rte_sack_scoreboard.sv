@@ -165,28 +165,16 @@ module rte_sack_scoreboard
   assign ack_later    = placement.ack_later;
   assign new_ack      = ack_later ? received_ack : old_ack;
 
-  // Gather the intervals and place their edges against the new cumulative ACK
+  // Gather the intervals
   seq_t [INTERVALS-1:0]   left_edge;
   seq_t [INTERVALS-1:0]   right_edge;
   logic [INTERVALS-1:0]   present;
-  logic [INTERVALS-1:0]   low_left;
-  logic [INTERVALS-1:0]   low_right;
-  logic [INTERVALS-1:0]   interval;
   logic [SACK_BLOCKS-1:0] received_invalid;
 
   for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_stored
     assign left_edge[block]  = stored[block].left;
     assign right_edge[block] = stored[block].right;
     assign present[block]    = state.block_count > 3'(block);
-
-    // Stored edges lie after the old cumulative ACK, except a block 0 that starts on it
-    if (block == 0) begin : g_first
-      assign low_left[block] = ack_later ? placement.stored_left[block]
-                                         : (left_edge[block] == old_ack);
-    end else begin : g_other
-      assign low_left[block] = ack_later && placement.stored_left[block];
-    end
-    assign low_right[block] = ack_later && placement.stored_right[block];
   end
 
   for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_received
@@ -200,137 +188,227 @@ module rte_sack_scoreboard
 
     assign present[K]              = listed && is_later(right_edge[K], left_edge[K]);
     assign received_invalid[block] = listed && !is_later(right_edge[K], left_edge[K]);
-
-    assign low_left[K]  = ack_later ? !is_later(left_edge[K], received_ack)
-                                    : placement.received_left[block];
-    assign low_right[K] = ack_later ? !is_later(right_edge[K], received_ack)
-                                    : placement.received_right[block];
   end
 
-  // Drop the intervals that clipping leaves empty
-  assign interval = {INTERVALS{ack_update}} & present & ~low_right;
+  // Compare the edges, apart from the order of the two ACKs
+  logic                   first_on_ack;
+  logic [SACK_BLOCKS-1:0] received_left_new;
+  logic [SACK_BLOCKS-1:0] received_right_new;
+  logic [PAIRS-1:0]       left_order;
+  logic [PAIRS-1:0]       after_pair;
+  logic [SACK_BLOCKS-1:0] start_reach;
+  matrix_t                edge_reaches;
+  matrix_t                right_after;
 
-  // Compare the clipped edges of every pair with a received interval
-  logic [PAIRS-1:0] first_pair;
-  logic [PAIRS-1:0] after_pair;
+  assign first_on_ack = left_edge[0] == old_ack;
+
+  for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_received_new
+    assign received_left_new[block]  = !is_later(left_edge[SACK_BLOCKS+block], received_ack);
+    assign received_right_new[block] = !is_later(right_edge[SACK_BLOCKS+block], received_ack);
+  end
 
   for (genvar upper = SACK_BLOCKS; upper < INTERVALS; upper++) begin : g_upper
     for (genvar lower = 0; lower < upper; lower++) begin : g_lower
       localparam int P = pair_index(lower, upper);
 
-      assign first_pair[P] = low_left[lower]
-                             || (!low_left[upper] && not_after(left_edge[lower], left_edge[upper]));
+      assign left_order[P] = not_after(left_edge[lower], left_edge[upper]);
       assign after_pair[P] = not_after(right_edge[upper], right_edge[lower]);
     end
   end
 
-  // Expand to full order matrices
-  // Bit [m][k] of left_first is set when the left edge of m comes before that of k, and of
-  // right_after when the right edge of m comes after that of k, equal edges going to the
-  // lower index. Bit [m][k] of reaches is set when the left edge of m is at or before the
-  // right edge of k.
-  matrix_t left_first;
-  matrix_t right_after;
-  matrix_t reaches;
+  for (genvar m = 0; m < INTERVALS; m++) begin : g_edge_row
+    for (genvar k = 0; k < INTERVALS; k++) begin : g_edge_column
+      if ((m < SACK_BLOCKS && k < SACK_BLOCKS) || m == k) begin : g_fixed
+        assign edge_reaches[m][k] = 1'b1;
+      end else begin : g_mixed
+        assign edge_reaches[m][k] = not_after(left_edge[m], right_edge[k]);
+      end
+    end
+  end
 
-  assign left_first  = expand(first_pair, 1'b1);
+  assign start_reach[0] = 1'b0;
+
+  for (genvar hole = 1; hole < SACK_BLOCKS; hole++) begin : g_start_reach
+    assign start_reach[hole] = not_after(received_ack, right_edge[hole-1]);
+  end
+
   assign right_after = expand(after_pair, 1'b0);
 
-  for (genvar m = 0; m < INTERVALS; m++) begin : g_row
-    for (genvar k = 0; k < INTERVALS; k++) begin : g_column
-      if (m < SACK_BLOCKS && k < SACK_BLOCKS) begin : g_stored_pair
-        assign reaches[m][k] = (m <= k);
-      end else if (m == k) begin : g_same
-        assign reaches[m][k] = 1'b1;
-      end else begin : g_mixed_pair
-        assign reaches[m][k] = low_left[m] || not_after(left_edge[m], right_edge[k]);
-      end
-    end
-  end
-
-  // Find the intervals that cover each left and right edge, split by stored and received
-  // neighbours so that merge 2 finishes the union starts and ends
-  // Stored blocks never cover each other, so only received edges have stored neighbours.
-  logic [SACK_BLOCKS-1:0] left_by_stored;
-  logic [SACK_BLOCKS-1:0] right_by_stored;
-  logic [INTERVALS-1:0]   left_by_received;
-  logic [INTERVALS-1:0]   right_by_received;
-
-  always_comb begin
-    for (int k = 0; k < INTERVALS; k++) begin
-      left_by_received[k]  = 1'b0;
-      right_by_received[k] = 1'b0;
-      for (int m = SACK_BLOCKS; m < INTERVALS; m++) begin
-        if (m != k) begin
-          left_by_received[k]  = left_by_received[k]
-                                 || (interval[m] && left_first[m][k] && reaches[k][m]);
-          right_by_received[k] = right_by_received[k]
-                                 || (interval[m] && reaches[m][k] && right_after[m][k]);
-        end
-      end
-    end
-
-    for (int block = 0; block < SACK_BLOCKS; block++) begin
-      left_by_stored[block]  = 1'b0;
-      right_by_stored[block] = 1'b0;
-      for (int m = 0; m < SACK_BLOCKS; m++) begin
-        left_by_stored[block]  = left_by_stored[block]
-                                 || (interval[m] && left_first[m][SACK_BLOCKS+block]
-                                     && reaches[SACK_BLOCKS+block][m]);
-        right_by_stored[block] = right_by_stored[block]
-                                 || (interval[m] && reaches[m][SACK_BLOCKS+block]
-                                     && right_after[m][SACK_BLOCKS+block]);
-      end
-    end
-  end
-
-  // Route an append record through blocks 0 and 1
-  logic [INTERVALS-1:0] kept_interval;
-
-  assign kept_interval = is_append ? INTERVALS'(2'b11) : interval;
-
-  // Find stored holes that the received blocks leave unchanged
-  logic [SACK_BLOCKS-1:0] hole_kept;
+  // Decide the repeats of stored holes apart from the received blocks
+  logic [SACK_BLOCKS-1:0]      hole_steady;
   logic [SACK_BLOCKS-1:0][1:0] kept_count;
 
-  for (genvar hole = 0; hole < SACK_BLOCKS; hole++) begin : g_old_hole
-    logic touched;
-    logic start_held;
-    logic existed;
-    logic due;
+  for (genvar hole = 0; hole < SACK_BLOCKS; hole++) begin : g_hole_count
+    logic       existed;
+    logic       due;
     logic [2:0] count;
 
-    always_comb begin
-      touched = 1'b0;
-      for (int block = 0; block < SACK_BLOCKS; block++) begin
-        if (hole == 0) begin
-          touched = touched || (interval[SACK_BLOCKS+block]
-                                && !left_first[hole][SACK_BLOCKS+block]);
-        end else begin
-          touched = touched || (interval[SACK_BLOCKS+block]
-                                && !left_first[hole][SACK_BLOCKS+block]
-                                && !right_after[hole-1][SACK_BLOCKS+block]);
-        end
-      end
-    end
-
-    // A block 0 that starts on the cumulative ACK leaves no hole 0 to keep
     if (hole == 0) begin : g_first
-      assign start_held = !ack_later;
-      assign existed    = state.block_count != 3'd0;
+      assign existed = state.block_count != 3'd0;
     end else begin : g_other
-      assign start_held = !ack_later || not_after(received_ack, right_edge[hole-1]);
-      assign existed    = state.block_count > 3'(hole);
+      assign existed = state.block_count > 3'(hole);
     end
 
     // Count the ACK and decide on a repeat
     assign count = {1'b0, state.hole[hole].count} + 3'd1;
     assign due   = (repeat_threshold != 2'd0) && (count >= {1'b0, repeat_threshold});
 
-    assign hole_kept[hole]  = existed && start_held && !touched
-                              && state.hole[hole].reported && !due;
-    assign kept_count[hole] = count[2] ? 2'd3 : count[1:0];
+    assign hole_steady[hole] = existed && state.hole[hole].reported && !due;
+    assign kept_count[hole]  = count[2] ? 2'd3 : count[1:0];
   end
+
+  // Finish merge 1 for both orders of the two ACKs and select at the merge
+  // register, because the order of the ACKs is the slowest compare and
+  // everything below depends on it
+  typedef struct packed {
+    logic [INTERVALS-1:0]   low_left;
+    logic [INTERVALS-1:0]   interval;
+    logic [PAIRS-1:0]       first_pair;
+    logic [SACK_BLOCKS-1:0] left_by_stored;
+    logic [SACK_BLOCKS-1:0] right_by_stored;
+    logic [INTERVALS-1:0]   left_by_received;
+    logic [INTERVALS-1:0]   right_by_received;
+    logic [SACK_BLOCKS-1:0] hole_kept;
+  } order_t;
+
+  order_t [1:0] order;
+
+  for (genvar later = 0; later < 2; later++) begin : g_order
+    logic [INTERVALS-1:0]   low_left;
+    logic [INTERVALS-1:0]   low_right;
+    logic [INTERVALS-1:0]   interval;
+    logic [PAIRS-1:0]       first_pair;
+    matrix_t                left_first;
+    matrix_t                reaches;
+    logic [SACK_BLOCKS-1:0] left_by_stored;
+    logic [SACK_BLOCKS-1:0] right_by_stored;
+    logic [INTERVALS-1:0]   left_by_received;
+    logic [INTERVALS-1:0]   right_by_received;
+    logic [SACK_BLOCKS-1:0] hole_kept;
+
+    // Place the edges against the new cumulative ACK. Stored edges lie after
+    // the old cumulative ACK, except a block 0 that starts on it.
+    for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_place
+      if (later == 1) begin : g_later
+        assign low_left[block]               = placement.stored_left[block];
+        assign low_right[block]              = placement.stored_right[block];
+        assign low_left[SACK_BLOCKS+block]   = received_left_new[block];
+        assign low_right[SACK_BLOCKS+block]  = received_right_new[block];
+      end else begin : g_earlier
+        assign low_left[block]               = (block == 0) && first_on_ack;
+        assign low_right[block]              = 1'b0;
+        assign low_left[SACK_BLOCKS+block]   = placement.received_left[block];
+        assign low_right[SACK_BLOCKS+block]  = placement.received_right[block];
+      end
+    end
+
+    // Drop the intervals that clipping leaves empty
+    assign interval = {INTERVALS{ack_update}} & present & ~low_right;
+
+    // Order the clipped left edges of every pair with a received interval
+    for (genvar upper = SACK_BLOCKS; upper < INTERVALS; upper++) begin : g_upper
+      for (genvar lower = 0; lower < upper; lower++) begin : g_lower
+        localparam int P = pair_index(lower, upper);
+
+        assign first_pair[P] = low_left[lower] || (!low_left[upper] && left_order[P]);
+      end
+    end
+
+    // Expand to full order matrices
+    // Bit [m][k] of left_first is set when the left edge of m comes before that of k, and of
+    // right_after when the right edge of m comes after that of k, equal edges going to the
+    // lower index. Bit [m][k] of reaches is set when the left edge of m is at or before the
+    // right edge of k.
+    assign left_first = expand(first_pair, 1'b1);
+
+    for (genvar m = 0; m < INTERVALS; m++) begin : g_row
+      for (genvar k = 0; k < INTERVALS; k++) begin : g_column
+        if (m < SACK_BLOCKS && k < SACK_BLOCKS) begin : g_stored_pair
+          assign reaches[m][k] = (m <= k);
+        end else if (m == k) begin : g_same
+          assign reaches[m][k] = 1'b1;
+        end else begin : g_mixed_pair
+          assign reaches[m][k] = low_left[m] || edge_reaches[m][k];
+        end
+      end
+    end
+
+    // Find the intervals that cover each left and right edge, split by stored and received
+    // neighbours so that merge 2 finishes the union starts and ends
+    // Stored blocks never cover each other, so only received edges have stored neighbours.
+    always_comb begin
+      for (int k = 0; k < INTERVALS; k++) begin
+        left_by_received[k]  = 1'b0;
+        right_by_received[k] = 1'b0;
+        for (int m = SACK_BLOCKS; m < INTERVALS; m++) begin
+          if (m != k) begin
+            left_by_received[k]  = left_by_received[k]
+                                   || (interval[m] && left_first[m][k] && reaches[k][m]);
+            right_by_received[k] = right_by_received[k]
+                                   || (interval[m] && reaches[m][k] && right_after[m][k]);
+          end
+        end
+      end
+
+      for (int block = 0; block < SACK_BLOCKS; block++) begin
+        left_by_stored[block]  = 1'b0;
+        right_by_stored[block] = 1'b0;
+        for (int m = 0; m < SACK_BLOCKS; m++) begin
+          left_by_stored[block]  = left_by_stored[block]
+                                   || (interval[m] && left_first[m][SACK_BLOCKS+block]
+                                       && reaches[SACK_BLOCKS+block][m]);
+          right_by_stored[block] = right_by_stored[block]
+                                   || (interval[m] && reaches[m][SACK_BLOCKS+block]
+                                       && right_after[m][SACK_BLOCKS+block]);
+        end
+      end
+    end
+
+    // Find stored holes that the received blocks leave unchanged
+    for (genvar hole = 0; hole < SACK_BLOCKS; hole++) begin : g_old_hole
+      logic touched;
+      logic start_held;
+
+      always_comb begin
+        touched = 1'b0;
+        for (int block = 0; block < SACK_BLOCKS; block++) begin
+          if (hole == 0) begin
+            touched = touched || (interval[SACK_BLOCKS+block]
+                                  && !left_first[hole][SACK_BLOCKS+block]);
+          end else begin
+            touched = touched || (interval[SACK_BLOCKS+block]
+                                  && !left_first[hole][SACK_BLOCKS+block]
+                                  && !right_after[hole-1][SACK_BLOCKS+block]);
+          end
+        end
+      end
+
+      // A block 0 that starts on the cumulative ACK leaves no hole 0 to keep
+      assign start_held      = (later == 0) || start_reach[hole];
+      assign hole_kept[hole] = hole_steady[hole] && start_held && !touched;
+    end
+
+    assign order[later] = '{
+      low_left:          low_left,
+      interval:          interval,
+      first_pair:        first_pair,
+      left_by_stored:    left_by_stored,
+      right_by_stored:   right_by_stored,
+      left_by_received:  left_by_received,
+      right_by_received: right_by_received,
+      hole_kept:         hole_kept
+    };
+  end
+
+  // Take the result of the order that the compare found
+  order_t chosen;
+
+  assign chosen = order[ack_later];
+
+  // Route an append record through blocks 0 and 1
+  logic [INTERVALS-1:0] kept_interval;
+
+  assign kept_interval = is_append ? INTERVALS'(2'b11) : chosen.interval;
 
   // Count invalid received blocks, and once more for a block count above four
   logic [2:0] invalid_count;
@@ -391,10 +469,10 @@ module rte_sack_scoreboard
   for (genvar k = 0; k < INTERVALS; k++) begin : g_clip
     if (k < 2) begin : g_record
       assign clipped_left[k] = is_append ? record_blocks[k].left
-                                         : (low_left[k] ? new_ack : left_edge[k]);
+                                         : (chosen.low_left[k] ? new_ack : left_edge[k]);
       assign kept_right[k]   = is_append ? record_blocks[k].right : right_edge[k];
     end else begin : g_block
-      assign clipped_left[k] = low_left[k] ? new_ack : left_edge[k];
+      assign clipped_left[k] = chosen.low_left[k] ? new_ack : left_edge[k];
       assign kept_right[k]   = right_edge[k];
     end
   end
@@ -478,14 +556,14 @@ module rte_sack_scoreboard
     mid_left           <= clipped_left;
     mid_right          <= kept_right;
     mid_interval       <= kept_interval;
-    mid_left_stored    <= left_by_stored;
-    mid_right_stored   <= right_by_stored;
-    mid_left_received  <= left_by_received;
-    mid_right_received <= right_by_received;
-    mid_low_left       <= low_left;
-    mid_hole_kept      <= hole_kept;
+    mid_left_stored    <= chosen.left_by_stored;
+    mid_right_stored   <= chosen.right_by_stored;
+    mid_left_received  <= chosen.left_by_received;
+    mid_right_received <= chosen.right_by_received;
+    mid_low_left       <= chosen.low_left;
+    mid_hole_kept      <= chosen.hole_kept;
     mid_kept_count     <= kept_count;
-    mid_first_pair     <= first_pair;
+    mid_first_pair     <= chosen.first_pair;
     mid_after_pair     <= after_pair;
   end
 

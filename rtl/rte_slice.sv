@@ -31,6 +31,10 @@ module rte_slice
 );
 
   localparam int COMPLETION_DEPTH = 3;
+  localparam int MACROS = RING_SLOTS + 3;
+  localparam int SACK_LOW = RING_SLOTS;
+  localparam int SACK_HIGH = RING_SLOTS + 1;
+  localparam int STATE = RING_SLOTS + 2;
 
   // Completion queue entry, one ACK's released slots from the old tail on, or a single word
   typedef struct packed {
@@ -52,8 +56,8 @@ module rte_slice
   logic                  operation_hold;
   logic                  freeze;
   logic                  frozen;
-  logic [7:0]            memory_address;
-  logic                  memory_read;
+  logic [MACROS-1:0][7:0] memory_address;
+  logic [MACROS-1:0]     memory_read;
   logic                  write_state;
   logic                  write_sack;
   logic [RING_SLOTS-1:0] write_record;
@@ -96,7 +100,9 @@ module rte_slice
   state_word_t                 m2_next_state;
   logic [255:0]                m2_next_sack;
 
-  rte_slice_sched u_sched (
+  rte_slice_sched #(
+    .MACROS (MACROS)
+  ) u_sched (
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
@@ -191,13 +197,13 @@ module rte_slice
   logic [127:0]                 sack_high_read;
   logic [63:0]                  state_read;
 
-  assign record_enable = write_record | {RING_SLOTS{memory_read}};
+  assign record_enable = write_record | memory_read[RING_SLOTS-1:0];
 
   rte_sram_256x128 u_rec0 (
     .clk          (clk),
     .chip_enable  (record_enable[0]),
     .write_enable (write_record[0]),
-    .address      (memory_address),
+    .address      (memory_address[0]),
     .write_data   (record_write_data),
     .read_data    (record_read[0])
   );
@@ -206,7 +212,7 @@ module rte_slice
     .clk          (clk),
     .chip_enable  (record_enable[1]),
     .write_enable (write_record[1]),
-    .address      (memory_address),
+    .address      (memory_address[1]),
     .write_data   (record_write_data),
     .read_data    (record_read[1])
   );
@@ -215,7 +221,7 @@ module rte_slice
     .clk          (clk),
     .chip_enable  (record_enable[2]),
     .write_enable (write_record[2]),
-    .address      (memory_address),
+    .address      (memory_address[2]),
     .write_data   (record_write_data),
     .read_data    (record_read[2])
   );
@@ -224,7 +230,7 @@ module rte_slice
     .clk          (clk),
     .chip_enable  (record_enable[3]),
     .write_enable (write_record[3]),
-    .address      (memory_address),
+    .address      (memory_address[3]),
     .write_data   (record_write_data),
     .read_data    (record_read[3])
   );
@@ -233,7 +239,7 @@ module rte_slice
     .clk          (clk),
     .chip_enable  (record_enable[4]),
     .write_enable (write_record[4]),
-    .address      (memory_address),
+    .address      (memory_address[4]),
     .write_data   (record_write_data),
     .read_data    (record_read[4])
   );
@@ -242,7 +248,7 @@ module rte_slice
     .clk          (clk),
     .chip_enable  (record_enable[5]),
     .write_enable (write_record[5]),
-    .address      (memory_address),
+    .address      (memory_address[5]),
     .write_data   (record_write_data),
     .read_data    (record_read[5])
   );
@@ -251,7 +257,7 @@ module rte_slice
     .clk          (clk),
     .chip_enable  (record_enable[6]),
     .write_enable (write_record[6]),
-    .address      (memory_address),
+    .address      (memory_address[6]),
     .write_data   (record_write_data),
     .read_data    (record_read[6])
   );
@@ -260,34 +266,34 @@ module rte_slice
     .clk          (clk),
     .chip_enable  (record_enable[7]),
     .write_enable (write_record[7]),
-    .address      (memory_address),
+    .address      (memory_address[7]),
     .write_data   (record_write_data),
     .read_data    (record_read[7])
   );
 
   rte_sram_256x128 u_sack_lo (
     .clk          (clk),
-    .chip_enable  (memory_read || write_sack),
+    .chip_enable  (memory_read[SACK_LOW] || write_sack),
     .write_enable (write_sack),
-    .address      (memory_address),
+    .address      (memory_address[SACK_LOW]),
     .write_data   (sack_write_data[127:0]),
     .read_data    (sack_low_read)
   );
 
   rte_sram_256x128 u_sack_hi (
     .clk          (clk),
-    .chip_enable  (memory_read || write_sack),
+    .chip_enable  (memory_read[SACK_HIGH] || write_sack),
     .write_enable (write_sack),
-    .address      (memory_address),
+    .address      (memory_address[SACK_HIGH]),
     .write_data   (sack_write_data[255:128]),
     .read_data    (sack_high_read)
   );
 
   rte_sram_256x64 u_state (
     .clk          (clk),
-    .chip_enable  (memory_read || write_state),
+    .chip_enable  (memory_read[STATE] || write_state),
     .write_enable (write_state),
-    .address      (memory_address),
+    .address      (memory_address[STATE]),
     .write_data   (state_write_data),
     .read_data    (state_read)
   );
@@ -549,6 +555,9 @@ module rte_slice
   logic                                  completion_pop;
   completion_entry_t                     completion_in;
   completion_entry_t                     completion_head;
+  logic                                  queue_stored;
+  logic                                  head_load;
+  completion_entry_t                     queue_head;
   logic [$clog2(COMPLETION_DEPTH+1)-1:0] completion_count;
 
   assign completion_push = m2_valid && ((m2_release != '0) || m2_append_release || m2_respond);
@@ -581,11 +590,38 @@ module rte_slice
     .push_valid (completion_push),
     .push_ready (completion_push_ready),
     .push_data  (completion_in),
-    .pop_valid  (completion_stored),
-    .pop_ready  (completion_pop),
-    .pop_data   (completion_head),
+    .pop_valid  (queue_stored),
+    .pop_ready  (head_load),
+    .pop_data   (queue_head),
     .count      (completion_count)
   );
+
+  // Move the oldest entry into a head register, so that the fence and the
+  // slot order start from registers and not from the queue's read multiplexer
+  logic head_clk;
+
+  assign head_load = queue_stored && (!completion_stored || completion_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completion_stored <= 1'b0;
+    end else if (head_load) begin
+      completion_stored <= 1'b1;
+    end else if (completion_pop) begin
+      completion_stored <= 1'b0;
+    end
+  end
+
+  rte_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    completion_head <= queue_head;
+  end
 
   // Send the released slots of the head entry in ring order
   logic [RING_SLOTS-1:0] served;
@@ -606,18 +642,23 @@ module rte_slice
   end
 
   // Hold the head until the resends queued before it have left
-  assign fence_distance = finished_count - completion_head.fence;
-  assign fence_clear    = fence_distance < 8'd128;
+  logic      completion_offer;
+  logic      completion_taken;
+  logic      port_ready;
+  cpl_word_t completion_word;
 
-  assign cpl_valid      = completion_stored && fence_clear;
-  assign completion_pop = cpl_valid && cpl_ready && (remaining == next_slot);
+  assign fence_distance   = finished_count - completion_head.fence;
+  assign fence_clear      = fence_distance < 8'd128;
+  assign completion_offer = completion_stored && fence_clear;
+  assign completion_taken = completion_offer && port_ready;
+  assign completion_pop   = completion_taken && (remaining == next_slot);
 
   always_comb begin
-    cpl            = '0;
-    cpl.status     = STATUS_OK;
-    cpl.id         = next_id;
-    cpl.connection = {2'(SLICE_INDEX), completion_head.index};
-    cpl.kind       = completion_head.response ? CPL_CONFIG : CPL_COMPLETION;
+    completion_word            = '0;
+    completion_word.status     = STATUS_OK;
+    completion_word.id         = next_id;
+    completion_word.connection = {2'(SLICE_INDEX), completion_head.index};
+    completion_word.kind       = completion_head.response ? CPL_CONFIG : CPL_COMPLETION;
   end
 
   always_ff @(posedge clk) begin
@@ -625,17 +666,40 @@ module rte_slice
       served <= '0;
     end else if (completion_pop) begin
       served <= '0;
-    end else if (cpl_valid && cpl_ready) begin
+    end else if (completion_taken) begin
       served <= served | next_slot;
     end
   end
 
+  // Register the completion output, so that the fence and the queue read
+  // end inside the slice
+  rte_skid #(
+    .WIDTH ($bits(cpl_word_t))
+  ) u_completion_port (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (completion_offer),
+    .in_ready  (port_ready),
+    .in_data   (completion_word),
+    .out_valid (cpl_valid),
+    .out_ready (cpl_ready),
+    .out_data  (cpl)
+  );
+
   // Hold issue while the completion queue could overflow. An operation confirmed
   // now pushes four cycles later, and the one ahead of it may push before then.
-  assign operation_hold = (32'(completion_count) + 32'(completion_push)) > (COMPLETION_DEPTH - 2);
+  // The hold is registered a cycle ahead of the confirm, so the operation then
+  // in merge 2 counts as a push.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operation_hold <= 1'b0;
+    end else begin
+      operation_hold <= (32'(completion_count) + 32'(completion_push) + 32'(merge_valid)) > (COMPLETION_DEPTH - 2);
+    end
+  end
 
   // Check the issue rule against overflow
-  assert property (@(posedge clk) disable iff (reset) !completion_push || completion_push_ready);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !completion_push || completion_push_ready);
 
   // Events, with invalid blocks beyond the first pulsed one per cycle later
   logic [3:0] invalid_backlog;

@@ -2,7 +2,9 @@
 
 module rte_slice_sched
   import rte_pkg::*;
-(
+#(
+  parameter int MACROS = 11
+) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
@@ -26,8 +28,8 @@ module rte_slice_sched
   input  logic                  m2_write_record,
   input  logic [2:0]            m2_slot,
   input  logic                  m2_append_wait,
-  output logic [7:0]            memory_address,
-  output logic                  memory_read,
+  output logic [MACROS-1:0][7:0] memory_address,
+  output logic [MACROS-1:0]     memory_read,
   output logic                  write_state,
   output logic                  write_sack,
   output logic [RING_SLOTS-1:0] write_record,
@@ -53,6 +55,7 @@ module rte_slice_sched
   localparam int APPEND_WIDTH = $bits(slice_append_t);
   localparam int CONFIG_WIDTH = $bits(slice_config_t);
   localparam int PAYLOAD_SPLIT = ACK_WIDTH / 2;
+  localparam int PAYLOAD_GROUPS = (ACK_WIDTH + 31) / 32;
 
   localparam logic [1:0] QUEUE_ACK = 2'd0;
   localparam logic [1:0] QUEUE_APPEND = 2'd1;
@@ -101,9 +104,6 @@ module rte_slice_sched
   logic          app_push_ready;
   logic          cfg_push_ready;
 
-  assign ack_ready = ack_push_ready && swept;
-  assign app_ready = app_push_ready && swept;
-  assign cfg_ready = cfg_push_ready && swept;
 
   // Queues of two, as register pairs without a read multiplexer
   rte_skid #(
@@ -144,6 +144,32 @@ module rte_slice_sched
     .out_ready (cfg_pop),
     .out_data  (cfg_queued)
   );
+
+  // Register the ready outputs as the queues' own readys after the sweep
+  function automatic logic ready_next(logic stored, logic pop, logic take, logic ready);
+    return (stored && pop) || !stored || (ready && !take);
+  endfunction
+
+  logic swept_next;
+
+  assign swept_next = swept || (sweeping && (sweep_address == 8'hFF));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_ready <= 1'b0;
+      app_ready <= 1'b0;
+      cfg_ready <= 1'b0;
+    end else begin
+      ack_ready <= swept_next && ready_next(ack_stored, ack_pop, ack_valid && ack_ready, ack_push_ready);
+      app_ready <= swept_next && ready_next(app_stored, app_pop, app_valid && app_ready, app_push_ready);
+      cfg_ready <= swept_next && ready_next(cfg_stored, cfg_pop, cfg_valid && cfg_ready, cfg_push_ready);
+    end
+  end
+
+  // Check the ready registers against the queues
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ack_ready == (ack_push_ready && swept));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) app_ready == (app_push_ready && swept));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) cfg_ready == (cfg_push_ready && swept));
 
   // Queue heads, the port word when a queue is empty
   logic [7:0] ack_head_index;
@@ -256,38 +282,20 @@ module rte_slice_sched
     issue = issue && swept && !phase && !freeze && !frozen;
   end
 
-  // Forward from an ACK of the same index one turn older
-  logic operation_forwards;
-  logic issue_choice_forward;
-
-  assign operation_forwards = operation_valid && (operation_kind == OPERATION_ACK);
-
   always_comb begin
     case (issue_choice)
-      QUEUE_APPEND: begin
-        issue_choice_index   = app_head_index;
-        issue_choice_forward = operation_forwards && (operation_index == app_head_index);
-      end
-      QUEUE_CONFIG: begin
-        issue_choice_index   = cfg_head_index;
-        issue_choice_forward = operation_forwards && (operation_index == cfg_head_index);
-      end
-      QUEUE_REPLAY: begin
-        issue_choice_index   = operation_index;
-        issue_choice_forward = 1'b0;
-      end
-      default: begin
-        issue_choice_index   = ack_head_index;
-        issue_choice_forward = operation_forwards && (operation_index == ack_head_index);
-      end
+      QUEUE_APPEND:  issue_choice_index = app_head_index;
+      QUEUE_CONFIG:  issue_choice_index = cfg_head_index;
+      QUEUE_REPLAY:  issue_choice_index = operation_index;
+      default:       issue_choice_index = ack_head_index;
     endcase
   end
 
   // Issue register, the read turn
-  logic       issue_valid;
-  logic [1:0] issue_queue;
-  logic [7:0] issue_index;
-  logic       issue_forward;
+  logic                           issue_valid;
+  logic [1:0]                     issue_queue;
+  logic [PAYLOAD_GROUPS-1:0][1:0] payload_choice;
+  logic [7:0]                     issue_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -303,9 +311,9 @@ module rte_slice_sched
 
   always_ff @(posedge clk) begin
     if (!phase) begin
-      issue_queue   <= issue_choice;
-      issue_index   <= issue_choice_index;
-      issue_forward <= issue_choice_forward;
+      issue_queue    <= issue_choice;
+      payload_choice <= {PAYLOAD_GROUPS{issue_choice}};
+      issue_index    <= issue_choice_index;
     end
   end
 
@@ -363,27 +371,35 @@ module rte_slice_sched
   logic [ACK_WIDTH-1:0]               payload;
   logic [PAYLOAD_SPLIT-1:0]           payload_low;
   logic [ACK_WIDTH-PAYLOAD_SPLIT-1:0] payload_high;
-  logic [1:0]           kind_next;
+  logic [1:0]                         kind_next;
+  logic [ACK_WIDTH-1:0]               append_payload;
+  logic [ACK_WIDTH-1:0]               config_payload;
 
   always_comb begin
     case (issue_queue)
-      QUEUE_APPEND: begin
-        payload_next = ACK_WIDTH'(app_queued);
-        kind_next    = OPERATION_APPEND;
-      end
-      QUEUE_CONFIG: begin
-        payload_next = ACK_WIDTH'(cfg_queued);
-        kind_next    = cfg_queued.close ? OPERATION_CLOSE : OPERATION_OPEN;
-      end
-      QUEUE_REPLAY: begin
-        payload_next = payload;
-        kind_next    = operation_kind;
-      end
-      default: begin
-        payload_next = ack_queued;
-        kind_next    = OPERATION_ACK;
-      end
+      QUEUE_APPEND: kind_next = OPERATION_APPEND;
+      QUEUE_CONFIG: kind_next = cfg_queued.close ? OPERATION_CLOSE : OPERATION_OPEN;
+      QUEUE_REPLAY: kind_next = operation_kind;
+      default:      kind_next = OPERATION_ACK;
     endcase
+  end
+
+  // Select the payload with one copy of the queue choice per 32 bits, because
+  // a single choice register would drive about 300 multiplexers
+  assign append_payload = ACK_WIDTH'(app_queued);
+  assign config_payload = ACK_WIDTH'(cfg_queued);
+
+  for (genvar group = 0; group < PAYLOAD_GROUPS; group++) begin : g_payload_select
+    localparam int LOW = 32 * group;
+    localparam int HIGH = (32 * group + 31 < ACK_WIDTH) ? 32 * group + 31 : ACK_WIDTH - 1;
+
+    always_comb begin
+      case (payload_choice[group])
+        QUEUE_APPEND: payload_next[HIGH:LOW] = append_payload[HIGH:LOW];
+        QUEUE_CONFIG: payload_next[HIGH:LOW] = config_payload[HIGH:LOW];
+        default:      payload_next[HIGH:LOW] = ack_queued[HIGH:LOW];
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -396,11 +412,18 @@ module rte_slice_sched
     end
   end
 
+  // Forward from an ACK of the same index one turn older. The operation
+  // registers still hold that ACK in the read cycle, so the test starts from
+  // registers and not from the queue heads.
+  logic operation_forwards;
+
+  assign operation_forwards = operation_valid && (operation_kind == OPERATION_ACK);
+
   always_ff @(posedge clk) begin
     if (confirm) begin
       operation_kind    <= kind_next;
       operation_index   <= issue_index;
-      operation_forward <= issue_forward;
+      operation_forward <= (issue_queue != QUEUE_REPLAY) && operation_forwards && (operation_index == issue_index);
     end
   end
 
@@ -464,25 +487,26 @@ module rte_slice_sched
     merge_index <= operation_index;
   end
 
-  // Drive the memory ports, reads on phase 1 and writes on phase 0
+  // Drive the memory ports, reads on phase 1 and writes on phase 0, with
+  // one copy of the address and read enable beside each macro
   always_ff @(posedge clk) begin
     if (reset) begin
-      memory_read  <= 1'b0;
+      memory_read  <= '0;
       write_state  <= 1'b0;
       write_sack   <= 1'b0;
       write_record <= '0;
     end else if (sweeping) begin
-      memory_read  <= 1'b0;
+      memory_read  <= '0;
       write_state  <= 1'b1;
       write_sack   <= 1'b1;
       write_record <= '1;
     end else if (!phase) begin
-      memory_read  <= issue;
+      memory_read  <= {MACROS{issue}};
       write_state  <= 1'b0;
       write_sack   <= 1'b0;
       write_record <= '0;
     end else begin
-      memory_read  <= 1'b0;
+      memory_read  <= '0;
       write_state  <= m2_valid && m2_write_state;
       write_sack   <= m2_valid && m2_write_sack;
       for (int slot = 0; slot < RING_SLOTS; slot++) begin
@@ -493,11 +517,11 @@ module rte_slice_sched
 
   always_ff @(posedge clk) begin
     if (sweeping) begin
-      memory_address <= sweep_address;
+      memory_address <= {MACROS{sweep_address}};
     end else if (!phase) begin
-      memory_address <= issue_choice_index;
+      memory_address <= {MACROS{issue_choice_index}};
     end else begin
-      memory_address <= m2_index;
+      memory_address <= {MACROS{m2_index}};
     end
   end
 

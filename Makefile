@@ -1,0 +1,53 @@
+# Bromo-RTE build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG := signoff/bromo_rte.toml
+BUILD := build
+
+# Placed design targets: 11 macros per slice at NUM_SLICES = 2, and the placed
+# utilization allowed once scan flops, repair buffers and taps are in
+MACRO_COUNT := 22
+MAX_UTILIZATION := 72
+
+.PHONY: all lint bench ci early check-floorplan signoff-function help
+
+all: place
+
+help:
+	@echo "make lint              lint the RTL"
+	@echo "make bench             sign-off's bench, design and lock checks"
+	@echo "make model             the two Murphi models (outside CI)"
+	@echo "make synth|floorplan|place   the layout flow"
+	@echo "make early             sign-off's early checks on the placed DEF"
+	@echo "make check-floorplan   the placed design against the floorplan and scan targets"
+	@echo "make ci                what CI runs"
+
+include flow/flow.mk
+-include model/model.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Lint the RTL with the project's memory and clock gate models
+lint:
+	@echo "lint: RTL of design.json"
+	@verilator --lint-only -Wall -Wno-UNUSEDPARAM -Itb/macros $(RTL_FILES) tb/macros/*.sv --top-module bromo_rte
+
+# Run the sign-off checks that need only the sources
+bench:
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff-function:
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Judge constraints and taps on the placed layout
+early: $(FLOW_BUILD)/place.def
+	@signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
+
+# Hold the placed layout to the floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/place.def
+	@openroad -python -exit -no_init scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def \
+	  --max-utilization $(MAX_UTILIZATION) --macros $(MACRO_COUNT)
+
+ci: lint signoff-function place early check-floorplan
+	@echo "ci: passed"

@@ -1,0 +1,17 @@
+# Bromo-RTE placed layout picture
+
+# Read the kit's views and the placed DEF
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def build/bromo_rte/place.def
+
+# Draw cells, macros and pins without the supply mesh
+save_image -resolution 0.2 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  build/bromo_rte/place.png

@@ -1,0 +1,94 @@
+# Bromo-RTE memory placement
+
+source flow/setup.tcl
+load_stage floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+# Channel widths and strips
+set ingress_channel 12.0
+set channel 13.0
+set south_strip 20.16
+set halo 1.0
+
+# Collect the memories by slice and role
+set slices {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![regexp {g_slice\\?\[(\d+)\\?\]\..*u_(rec[0-7]|sack_lo|sack_hi|state)\.} $name -> slice role]} {
+    error "macros: $name belongs to no slice role"
+  }
+  dict set slices $slice $role $inst
+}
+set slice_count [dict size $slices]
+puts "macros: $slice_count slices found"
+
+# Measure the macros from their masters
+set record_master [[dict get $slices 0 rec0] getMaster]
+set macro_width [expr {[$record_master getWidth] / double($dbu)}]
+set macro_height [expr {[$record_master getHeight] / double($dbu)}]
+set state_height [expr {[[[dict get $slices 0 state] getMaster] getHeight] / double($dbu)}]
+set stripe_width [expr {4 * $macro_width + 2 * $channel}]
+set used_width [expr {$ingress_channel + $slice_count * $stripe_width}]
+puts [format "macros: stripe %.3f um wide, %.3f of %.3f um used" $stripe_width $used_width [expr {$core_right - $core_left}]]
+if {$used_width > $core_right - $core_left} {
+  error "macros: the stripes do not fit the core"
+}
+
+# Face each pair's pins across its channel: MY puts them on the east edge, R0 on the west
+set column_x [dict create \
+  A 0.0 \
+  B [expr {$macro_width + $channel}] \
+  C [expr {2 * $macro_width + $channel}] \
+  D [expr {3 * $macro_width + 2 * $channel}]]
+set column_orient {A MY B R0 C MY D R0}
+
+# Stack six records along the first channel, and the SACK and state memories at the top of the
+# second, where the scoreboard reads them. Column D keeps 126 um free at its foot for logic.
+set state_bottom [expr {2 * $macro_height - $state_height}]
+set slots [dict create \
+  rec0 [list A 0.0] \
+  rec1 [list A $macro_height] \
+  rec2 [list A [expr {2 * $macro_height}]] \
+  rec3 [list B 0.0] \
+  rec4 [list B $macro_height] \
+  rec5 [list B [expr {2 * $macro_height}]] \
+  rec6 [list C 0.0] \
+  rec7 [list C $macro_height] \
+  sack_lo [list C [expr {2 * $macro_height}]] \
+  state [list D $state_bottom] \
+  sack_hi [list D [expr {2 * $macro_height}]]]
+
+# Put the stripes' base on the M4 track step, so the pins meet tracks
+set track_step 0.048
+set base_y [expr {round(($core_bottom + $south_strip) / $track_step) * $track_step}]
+puts [format "macros: stripes from y %.3f to %.3f um" $base_y [expr {$base_y + 3 * $macro_height}]]
+
+# Place every stripe, slice 0 at the west edge, with a halo that keeps cells off the pin edges
+set margin [expr {round($halo * $dbu)}]
+dict for {slice roles} $slices {
+  if {[dict size $roles] != 11} {
+    error "macros: slice $slice has [dict size $roles] memories, not 11"
+  }
+  set stripe_x [expr {$core_left + $ingress_channel + $slice * $stripe_width}]
+  dict for {role inst} $roles {
+    lassign [dict get $slots $role] column offset_y
+    set x [expr {round(($stripe_x + [dict get $column_x $column]) * $dbu)}]
+    set y [expr {round(($base_y + $offset_y) * $dbu)}]
+    $inst setOrient [dict get $column_orient $column]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $margin $margin $margin $margin
+  }
+  puts [format "macros: slice %d placed from x %.3f um" $slice $stripe_x]
+}
+
+# Save the stage
+write_db $build_dir/macros.odb
+write_def $build_dir/macros.def

@@ -1,0 +1,46 @@
+# Bromo-RTE layout setup
+
+# Locate the kit and the build folder
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build_dir build/bromo_rte
+set top bromo_rte
+set_thread_count 8
+
+# Read the technology, the cells of three thresholds and the memories
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+
+# Read the slow, fast and typical corners
+define_corners ss ff tt
+foreach corner {ss ff tt} suffix {SS FF TT} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} release {211120 220122 211120 211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_$release.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${suffix}_nldm_220123.lib
+  }
+
+  # Give every corner the memories' typical view
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+# Set wire parasitics, and give the power layers a resistance
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
+
+# Bar SLVT, cells without a scan twin, clock gates, latches and slivers
+set_dont_use {*_ASAP7_75t_SL DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Load a saved stage with its constraints and layers
+proc load_stage {stage} {
+  read_db $::build_dir/$stage.odb
+  read_sdc constraints/bromo_rte.sdc
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}

@@ -1,12 +1,12 @@
 # Bromo-RTE synthesis script
 
 # Read the arguments: output folder, slice count, design description
-lassign $argv output_dir slices design_file
+lassign $argv output_dir design_file
 set top bromo_rte
 set netlist $output_dir/$top.v
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-puts "synth: $top with NUM_SLICES = $slices into $output_dir"
+puts "synth: $top into $output_dir"
 
 # Take the RTL list from the design description
 set handle [open $design_file]
@@ -45,7 +45,7 @@ source $platform/setRC.tcl
 set_dont_use {*_ASAP7_75t_SL DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Read the RTL
-read_rtl -top $top -parameter NUM_SLICES=$slices $rtl_files
+read_rtl -top $top $rtl_files
 
 # Keep every register by name, and store values uninverted
 set_register_policy keep
@@ -53,7 +53,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constrain as in the functional mode
-set_thread_count 8
+set_thread_count $::env(THREADS)
 read_sdc -read_dir /opt/signoff constraints/bromo_rte.sdc
 
 # Keep the instantiated clock gates

@@ -12,8 +12,8 @@ endef
 # Synthesize the RTL of design.json into the netlist and its stages
 $(FLOW_BUILD)/synth/bromo_rte.v: $(FLOW_BUILD)/stamps/synth.sum
 	@mkdir -p $(@D)
-	@echo "flow: synthesis at NUM_SLICES = $(NUM_SLICES)"
-	@$(SYNTH_TOOL) tools/synth.tcl $(@D) $(NUM_SLICES) design.json > $(@D)/synth.log 2>&1 \
+	@echo "flow: synthesis"
+	@$(SYNTH_TOOL) tools/synth.tcl $(@D) design.json > $(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
 

@@ -1,7 +1,9 @@
 # Bromo-RTE flow stages
 
-FLOW_BUILD := build/bromo_rte
-NUM_SLICES ?= 4
+# Build folder and thread count; pin the count, since runs repeat exactly only at one count
+FLOW_BUILD ?= build/bromo_rte
+export THREADS ?= 8
+export FLOW_BUILD
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SETUP := flow/setup.tcl constraints/bromo_rte.sdc
@@ -19,7 +21,7 @@ place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/place.rpt $(FLOW_BUILD)/pla
 define content_stamp
 $(FLOW_BUILD)/stamps/$(1).sum: flow-force $(2)
 	@mkdir -p $$(@D)
-	@{ echo "$$(TOOL_VERSIONS) NUM_SLICES=$$(NUM_SLICES)"; sha256sum $(2); } > $$@.new
+	@{ echo "$$(TOOL_VERSIONS) THREADS=$$(THREADS)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 

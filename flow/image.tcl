@@ -8,10 +8,10 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_def build/bromo_rte/place.def
+read_def $::env(FLOW_BUILD)/place.def
 
 # Draw cells, macros and pins without the supply mesh
 save_image -resolution 0.2 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  build/bromo_rte/place.png
+  $::env(FLOW_BUILD)/place.png

@@ -3,9 +3,9 @@
 # Locate the kit and the build folder
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set build_dir build/bromo_rte
+set build_dir $::env(FLOW_BUILD)
 set top bromo_rte
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # Read the technology, the cells of three thresholds and the memories
 read_lef $platform/lef/asap7_tech_1x_201209.lef

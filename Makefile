@@ -21,9 +21,13 @@ help:
 	@echo "make synth|floorplan|place   the layout flow"
 	@echo "make early             sign-off's early checks on the placed DEF"
 	@echo "make check-floorplan   the placed design against the floorplan and scan targets"
+	@echo "make fourstate         four-state check that no control output is unknown after reset"
+	@echo "make scan-shift NETLIST=...   shift a pattern through every scan chain"
 	@echo "make ci                what CI runs"
 
 include flow/flow.mk
+include tools/fourstate.mk
+include tools/scan.mk
 -include model/model.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -49,5 +53,9 @@ check-floorplan: $(FLOW_BUILD)/place.def
 	@openroad -python -exit -no_init scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def \
 	  --max-utilization $(MAX_UTILIZATION) --macros $(MACRO_COUNT)
 
-ci: lint signoff-function place early check-floorplan
+# Shift through the chains of the placed netlist
+scan-placed: $(FLOW_BUILD)/place.odb
+	@$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FLOW_BUILD)/place.odb
+
+ci: lint fourstate signoff-function place early check-floorplan scan-placed
 	@echo "ci: passed"

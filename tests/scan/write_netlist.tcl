@@ -1,0 +1,4 @@
+# Placed netlist export
+
+read_db $::env(SCAN_DATABASE)
+write_verilog $::env(SCAN_NETLIST)

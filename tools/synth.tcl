@@ -1,6 +1,6 @@
 # Bromo-RTE synthesis script
 
-# Read the arguments: output folder, slice count, design description
+# Read the arguments: output folder and design description
 lassign $argv output_dir design_file
 set top bromo_rte
 set netlist $output_dir/$top.v

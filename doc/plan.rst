@@ -294,17 +294,31 @@ enable, with the test enable on ``scan_en``. In ``shift`` every gate is open.
 Power plan
 ----------
 
-The core rails are on M1 and M2. The mesh is on M8 and M9 over the whole core, joined
-to the rails and to the macros' M4 supply pins by via stacks. The block's supply pins
-are its M9 straps.
+The core rails are on M1 and M2, and the block's supply pins are its M9 straps. M9
+runs over the whole core and feeds the rails through via stacks from M9 down to M2.
+M8 is laid only over the memories, where it joins M9 to the macros' M4 supply pins.
 
-=====================================  =========
+The architecture puts the M8 and M9 mesh over the whole core, and this layout departs
+from it on M8. A via stack from an M9 strap cannot reach the rail under it where an M8
+strap of the other net covers that spot, so a full M8 mesh would cut off the rails from
+the straps that feed them. Between the memories M9 therefore feeds the rails directly.
+The M9 straps alternate between the two nets every 1.08 um, because the thin M1 and M2
+rails between two stacks set most of the drop. Each rail stack is kept to two cuts and
+minimum metal, so that M3 to M7 stay free for signals under the straps.
+
+=====================================  ========================================
 Item                                   Value
-=====================================  =========
-40 macros of 256x128 at 5 mW           200 mW
-4 macros of 256x64 at 3 mW             12 mW
+=====================================  ========================================
+16 macros of 256x128 at 5 mW           80 mW
+2 macros of 256x64 at 3 mW             6 mW
 static IR drop limit per rail at TT    3%
-=====================================  =========
+M9 straps                              0.5 um, every 1.08 um, nets alternating
+M8 straps over the memories            1.6 um, pitch 10.8 um
+=====================================  ========================================
+
+The placed layout's estimate of static drop at TT is 1.4% on VDD and 1.6% on VSS. With
+the straps twice as far apart, the rail ends at the core edge and beside the macros in
+the channels reached 3.1%.
 
 At most 25% of the cells may be SLVT. The clock tree needs about 2%.
 

@@ -9,11 +9,11 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Channel widths and strips
 set ingress_channel 12.0
 set channel 13.0
-set south_strip 20.16
 set halo 1.0
 
 # Collect the memories by slice and role
@@ -34,9 +34,11 @@ set record_master [[dict get $slices 0 rec0] getMaster]
 set macro_width [expr {[$record_master getWidth] / double($dbu)}]
 set macro_height [expr {[$record_master getHeight] / double($dbu)}]
 set state_height [expr {[[[dict get $slices 0 state] getMaster] getHeight] / double($dbu)}]
-set stripe_width [expr {4 * $macro_width + 2 * $channel}]
+set stripe_width [expr {6 * $macro_width + 3 * $channel}]
+set stripe_height [expr {2 * $macro_height}]
 set used_width [expr {$ingress_channel + $slice_count * $stripe_width}]
-puts [format "macros: stripe %.3f um wide, %.3f of %.3f um used" $stripe_width $used_width [expr {$core_right - $core_left}]]
+puts [format "macros: stripe %.3f by %.3f um, %.3f of %.3f um width used" \
+  $stripe_width $stripe_height $used_width [expr {$core_right - $core_left}]]
 if {$used_width > $core_right - $core_left} {
   error "macros: the stripes do not fit the core"
 }
@@ -46,29 +48,40 @@ set column_x [dict create \
   A 0.0 \
   B [expr {$macro_width + $channel}] \
   C [expr {2 * $macro_width + $channel}] \
-  D [expr {3 * $macro_width + 2 * $channel}]]
-set column_orient {A MY B R0 C MY D R0}
+  D [expr {3 * $macro_width + 2 * $channel}] \
+  E [expr {4 * $macro_width + 2 * $channel}] \
+  F [expr {5 * $macro_width + 3 * $channel}]]
+set column_orient {A MY B R0 C MY D R0 E MY F R0}
 
-# Stack six records along the first channel, and the SACK and state memories at the top of the
-# second, where the scoreboard reads them. Column D keeps 126 um free at its foot for logic.
-set state_bottom [expr {2 * $macro_height - $state_height}]
+# Put four records on each outer channel, where their slot compares sit, and the
+# SACK and state memories on the middle channel around the scoreboard. The state
+# memory is centred in its column, so the pockets above and below it widen the
+# middle channel for the scoreboard. Every macro edge stays on the M4 track step,
+# so the pins meet tracks.
+set track_step 0.048
+set state_offset [expr {round(($stripe_height - $state_height) / 2 / $track_step) * $track_step}]
 set slots [dict create \
   rec0 [list A 0.0] \
   rec1 [list A $macro_height] \
-  rec2 [list A [expr {2 * $macro_height}]] \
-  rec3 [list B 0.0] \
-  rec4 [list B $macro_height] \
-  rec5 [list B [expr {2 * $macro_height}]] \
-  rec6 [list C 0.0] \
-  rec7 [list C $macro_height] \
-  sack_lo [list C [expr {2 * $macro_height}]] \
-  state [list D $state_bottom] \
-  sack_hi [list D [expr {2 * $macro_height}]]]
+  rec2 [list B 0.0] \
+  rec3 [list B $macro_height] \
+  sack_lo [list C 0.0] \
+  sack_hi [list C $macro_height] \
+  state [list D $state_offset] \
+  rec4 [list E 0.0] \
+  rec5 [list E $macro_height] \
+  rec6 [list F 0.0] \
+  rec7 [list F $macro_height]]
 
-# Put the stripes' base on the M4 track step, so the pins meet tracks
-set track_step 0.048
+# Share the height left over between the strips: two parts north for the
+# builder and arbiter, one part south for the egress and the clock trunk
+set spare_height [expr {$core_top - $core_bottom - $stripe_height}]
+set south_strip [expr {$spare_height / 3}]
+puts [format "macros: south strip %.3f um, north strip %.3f um" $south_strip [expr {$spare_height - $south_strip}]]
+
+# Set the stripes' base above the south strip
 set base_y [expr {round(($core_bottom + $south_strip) / $track_step) * $track_step}]
-puts [format "macros: stripes from y %.3f to %.3f um" $base_y [expr {$base_y + 3 * $macro_height}]]
+puts [format "macros: stripes from y %.3f to %.3f um" $base_y [expr {$base_y + $stripe_height}]]
 
 # Place every stripe, slice 0 at the west edge, with a halo that keeps cells off the pin edges
 set margin [expr {round($halo * $dbu)}]

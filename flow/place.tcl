@@ -14,6 +14,10 @@ if {[file exists flow/scan_stitch.tcl]} {
   puts "place: stitching scan chains"
   source flow/scan_stitch.tcl
   global_placement -incremental -timing_driven -density 0.65
+
+  # Stitch again by the moved flops, because the first order sends chains back into a stripe
+  puts "place: stitching scan chains again"
+  source flow/scan_stitch.tcl
 }
 
 # Repair slew, capacitance and fanout

@@ -2,7 +2,7 @@ Bromo-RTE plan
 ==============
 
 Bromo-RTE is the retransmit engine of a storage target NIC. It keeps, for each of
-1,024 NVMe/TCP connections, the cumulative ACK, four SACK blocks and the eight PDUs
+512 NVMe/TCP connections (1,024 in the first plan), the cumulative ACK, four SACK blocks and the eight PDUs
 that are still outstanding. When an ACK from the peer shows a hole, the engine finds
 the PDU that holds the first missing byte and resends that whole PDU from host memory
 with fresh CRC32C digests. When the cumulative ACK passes the data digest of a
@@ -17,8 +17,9 @@ plans, and derives the main sizes and margins.
 Organisation
 ------------
 
-The connections are held in ``NUM_SLICES`` slices of 256 connections each (2 to 4,
-default 4). The top bits of the connection number select the slice. Each slice has a
+The connections are held in ``NUM_SLICES`` slices of 256 connections each. The
+parameter may be 2 to 4; it is set to 2, the count nearest the planned 80,000 cells
+at the first synthesis. The top bits of the connection number select the slice. Each slice has a
 SACK scoreboard, a hole-to-PDU search, retirement and eleven single-port memories.
 Shared logic takes the West ports, arbitrates resends, builds them from host memory and
 merges completions onto the South port.
@@ -192,53 +193,60 @@ and the ready outputs stay low until the sweep ends.
 Floorplan
 ---------
 
-The outline is a rectangle 1.3 times as wide as it is high, sized at RTL freeze for 63%
-utilization, counting cells and macros over the core.
+The outline is a rectangle 1.3 times as wide as it is high, sized for 63% utilization,
+counting cells and macros over the core. The first plan, for four slices, gave a core of
+394 by 303 um with each slice three macros high. With two slices (the run record on the
+slice count gives why) the layout flow derives the core from the synthesized area, and
+``flow/floorplan.tcl`` prints the derivation.
 
 =====================================  ==========================================
 Item                                   Size
 =====================================  ==========================================
-40 macros of 256x128, 16.72 x 84 um    56,179 um2
-4 macros of 256x64, 16.72 x 42 um      2,809 um2
-cells, first estimate (84,000)         16,100 um2
-core at 63% utilization                119,200 um2
-core, 1.3 to 1                         394 x 303 um
+20 macros of 256x128, 16.72 x 84 um    28,090 um2
+2 macros of 256x64, 16.72 x 42 um      1,404 um2
+cells with scan flops, synthesized     18,700 um2
+the same plus 10% for repair and tree  20,570 um2
+core at 63% utilization                79,460 um2
+core, 1.3 to 1                         321.5 x 247.3 um
 =====================================  ==========================================
 
 The macros stand upright (R0 or MY), so that their M4 pins leave in M4's horizontal
 direction, with their pin edges facing vertical channels. Two columns of macros face
-each other across one channel, and the backs of neighbouring pairs abut. Each slice is a
-vertical stripe of two facing pairs, three macros high, that holds its eight record
-macros, its two SACK macros and its state macro. Its scheduler, capture registers and
-compares sit in its two channels.
+each other across one channel, and the backs of neighbouring pairs abut. Three macros
+(252 um) no longer fit the height, so each slice is a vertical stripe of three facing
+pairs, two macros high, that holds its eight record macros, its two SACK macros and its
+state macro. Records 0 to 3 face the stripe's first channel and records 4 to 7 its third.
+The SACK and state macros face the middle channel, beside the scoreboard. The state
+macro is half height and sits centred in its column, which leaves two pockets for logic.
 
 ====================================  =========================================
 Item                                  Width
 ====================================  =========================================
-16 macro columns of 16.72 um          267.5 um
-8 channels of 13 um                   104.0 um
+12 macro columns of 16.72 um          200.6 um
+6 channels of 13 um                   78.0 um
 ingress channel at the west edge      12.0 um
-total                                 383.5 um, 10.5 um under the core width
+total                                 290.6 um, about 29 um under the core width
 ====================================  =========================================
 
-Three macros are 252 um high, which leaves 51 um of the core height to a north strip
-and a south strip. The north strip holds the arbiter and the builder under the North
-pins and runs to the northeast corner for the East pins. The south strip holds the
-completion egress, the reset registers and the clock trunk. The stripes run west to
-east, slice 0 at the west. Only M1 to M4 are blocked over a macro, so buses that cross a
-stripe run over the macros on M5 to M7.
+Two macros are 168 um high. The rest of the core height is split one part to a south
+strip and two parts to a north strip. The north strip holds the arbiter and the builder
+under the North pins and runs to the northeast corner for the East pins. The south strip
+holds the completion egress, the reset registers and the clock trunk. The stripes run
+west to east, slice 0 at the west. Only M1 to M4 are blocked over a macro, so buses that
+cross a stripe run over the macros on M5 to M7.
 
 =====================  ==============================================================
 Rule                   Value
 =====================  ==============================================================
 pins                   ``ack_`` and ``app_`` west, ``dreq_`` and ``drsp_`` north,
-                       ``seg_`` east, ``cpl_``, ``rst_n`` and ``scan_`` south, ``clk``
-                       at the southwest corner
+                       ``seg_`` east beside the north strip, ``cpl_``, ``rst_n`` and
+                       ``scan_`` south (each ``scan_in`` beside its ``scan_out``),
+                       ``clk`` at the southwest corner
 macro orientation      R0 or MY
-channels               13 um, eight of them, and a 12 um ingress channel
+channels               13 um, six of them, and a 12 um ingress channel
 halos                  a placement keep-out around each macro
 signal layers          M1 to M7
-supply layers          M1 and M2 rails, M8 and M9 mesh
+supply layers          M1 and M2 rails, M8 over the memories, M9 mesh
 =====================  ==============================================================
 
 Port budgets
@@ -298,7 +306,7 @@ The core rails are on M1 and M2, and the block's supply pins are its M9 straps. 
 runs over the whole core and feeds the rails through via stacks from M9 down to M2.
 M8 is laid only over the memories, where it joins M9 to the macros' M4 supply pins.
 
-The architecture puts the M8 and M9 mesh over the whole core, and this layout departs
+The first plan put the M8 and M9 mesh over the whole core, and this layout departs
 from it on M8. A via stack from an M9 strap cannot reach the rail under it where an M8
 strap of the other net covers that spot, so a full M8 mesh would cut off the rails from
 the straps that feed them. Between the memories M9 therefore feeds the rails directly.
@@ -309,16 +317,16 @@ minimum metal, so that M3 to M7 stay free for signals under the straps.
 =====================================  ========================================
 Item                                   Value
 =====================================  ========================================
-16 macros of 256x128 at 5 mW           80 mW
+20 macros of 256x128 at 5 mW           100 mW
 2 macros of 256x64 at 3 mW             6 mW
 static IR drop limit per rail at TT    3%
 M9 straps                              0.5 um, every 1.08 um, nets alternating
 M8 straps over the memories            1.6 um, pitch 10.8 um
 =====================================  ========================================
 
-The placed layout's estimate of static drop at TT is 1.4% on VDD and 1.6% on VSS. With
-the straps twice as far apart, the rail ends at the core edge and beside the macros in
-the channels reached 3.1%.
+The placed layout's estimate of static drop at TT is 1.4% on VDD and 1.6% on VSS (run
+place-2s-d in the run table). With the straps twice as far apart, the rail ends at the
+core edge and beside the macros in the channels reached 3.1%.
 
 At most 25% of the cells may be SLVT. The clock tree needs about 2%.
 

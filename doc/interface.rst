@@ -273,9 +273,13 @@ An ACK word moves through these steps in its slice.
 A hole is reported when it first appears or when its start or end changes. A reported
 hole whose bounds are unchanged by an ACK counts that ACK, and when the count reaches
 the repeat threshold (register REPEAT, default 3) the hole is reported again and the
-count starts again. A threshold of 0 turns repeats off. A resend that is lost is so
-repeated after three more ACKs. Holes in one PDU that appear in different ACKs give
-one resend each.
+count starts again. A threshold of 0 turns repeats off, and the count then stops at 3.
+A resend that is lost is so repeated after three more ACKs. Holes in one PDU that
+appear in different ACKs give one resend each.
+
+With no SACK block there is no hole, so a loss at the tail of a connection, with
+nothing after it acknowledged, is never reported. The engine has no timer, so the
+transmit side must probe or retransmit such a tail itself.
 
 Resends
 -------
@@ -316,9 +320,15 @@ A completion is released when the cumulative ACK covers the end of a record whos
 ``last`` bit is set, or when such a record is appended already covered. A completion,
 and the response to an open or close, is held until every resend that its slice
 queued before it has left the East port. Holes still in the slice's search count as
-queued, and so do the holes of the ACK that releases the completion. The target
-controller can therefore free a command's buffer at once. A
-completion with no such resend ahead of it is not held.
+queued, and so do the holes of the ACK that releases the completion. A completion
+that has passed its fence stays passed while it waits for the South port. The target
+controller can therefore free a command's buffer at once. A completion with no such
+resend ahead of it is not held.
+
+A close's response also waits until every append that its slice took before the close
+has been processed, so an append that was waiting for a ring slot is dropped as closed
+and never lands in the connection when it is opened again. Open a connection again only
+after the response to its close.
 
 The South port carries completions, configuration responses and errors.
 

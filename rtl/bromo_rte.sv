@@ -33,9 +33,13 @@ module bromo_rte
   // Reset and sweep state
   logic                  reset_pin;
   logic                  reset;
+  logic                  reset_west;
+  logic                  reset_north;
+  logic                  reset_east;
+  logic                  reset_south;
   logic [NUM_SLICES-1:0] swept;
-  logic                  swept_all;
-  logic                  port_open;
+  logic                  west_open;
+  logic                  north_open;
 
   // West ACK port
   logic                  ack_skid_ready;
@@ -116,39 +120,45 @@ module bromo_rte
     reset     <= reset_pin;
   end
 
-  // Open the ports after every sweep
+  // Register the pin once more beside each edge's ports. Each copy equals
+  // reset_pin, so the ports still close in the cycle after rst_n falls, and
+  // no single register has to reach every port across the die.
   always_ff @(posedge clk) begin
-    if (reset_pin) begin
-      swept_all <= 1'b0;
-    end else begin
-      swept_all <= &swept;
-    end
+    reset_west  <= !rst_n;
+    reset_north <= !rst_n;
+    reset_east  <= !rst_n;
+    reset_south <= !rst_n;
   end
 
-  assign port_open = swept_all && !reset_pin;
+  // Open the ports after every sweep, from a register beside each edge. The
+  // register also takes rst_n, so a ready falls in the cycle after rst_n falls.
+  always_ff @(posedge clk) begin
+    west_open  <= rst_n && !reset_pin && (&swept);
+    north_open <= rst_n && !reset_pin && (&swept);
+  end
 
   // West ACK port register
   rte_skid #(
     .WIDTH (ACK_BITS)
   ) u_ack_port (
     .clk       (clk),
-    .reset     (reset_pin),
-    .in_valid  (ack_valid && port_open),
+    .reset     (reset_west),
+    .in_valid  (ack_valid && west_open),
     .in_ready  (ack_skid_ready),
     .in_data   (ack_data),
     .out_valid (ack_word_valid),
-    .out_ready (ack_word_ready && !reset_pin),
+    .out_ready (ack_word_ready),
     .out_data  (ack_word)
   );
 
-  assign ack_ready = ack_skid_ready && port_open;
+  assign ack_ready = ack_skid_ready && west_open;
 
   rte_ack_ingress #(
     .NUM_SLICES (NUM_SLICES)
   ) u_ack_ingress (
     .clk             (clk),
     .reset           (reset),
-    .in_valid        (ack_word_valid && !reset_pin),
+    .in_valid        (ack_word_valid && !reset_west),
     .in_ready        (ack_word_ready),
     .in_data         (ack_word),
     .slice_valid     (ack_slice_valid),
@@ -166,23 +176,23 @@ module bromo_rte
     .WIDTH (APP_BITS)
   ) u_app_port (
     .clk       (clk),
-    .reset     (reset_pin),
-    .in_valid  (app_valid && port_open),
+    .reset     (reset_west),
+    .in_valid  (app_valid && west_open),
     .in_ready  (app_skid_ready),
     .in_data   (app_data),
     .out_valid (app_word_valid),
-    .out_ready (app_word_ready && !reset_pin),
+    .out_ready (app_word_ready),
     .out_data  (app_word)
   );
 
-  assign app_ready = app_skid_ready && port_open;
+  assign app_ready = app_skid_ready && west_open;
 
   rte_append_ingress #(
     .NUM_SLICES (NUM_SLICES)
   ) u_append_ingress (
     .clk             (clk),
     .reset           (reset),
-    .in_valid        (app_word_valid && !reset_pin),
+    .in_valid        (app_word_valid && !reset_west),
     .in_ready        (app_word_ready),
     .in_data         (app_word),
     .slice_valid     (app_slice_valid),
@@ -275,7 +285,7 @@ module bromo_rte
     .dreq_valid     (dreq_word_valid),
     .dreq_ready     (dreq_word_ready),
     .dreq           (dreq_word),
-    .drsp_valid     (drsp_word_valid && !reset_pin),
+    .drsp_valid     (drsp_word_valid && !reset_north),
     .drsp_ready     (drsp_word_ready),
     .drsp           (drsp_word),
     .seg_valid      (seg_word_valid),
@@ -290,48 +300,48 @@ module bromo_rte
     .WIDTH (DREQ_BITS)
   ) u_dreq_port (
     .clk       (clk),
-    .reset     (reset_pin),
+    .reset     (reset_north),
     .in_valid  (dreq_word_valid),
     .in_ready  (dreq_word_ready),
     .in_data   (dreq_word),
     .out_valid (dreq_skid_valid),
-    .out_ready (dreq_ready && !reset_pin),
+    .out_ready (dreq_ready),
     .out_data  (dreq_data)
   );
 
-  assign dreq_valid = dreq_skid_valid && !reset_pin;
+  assign dreq_valid = dreq_skid_valid && !reset_north;
 
   // North data port register
   rte_skid #(
     .WIDTH (DRSP_BITS)
   ) u_drsp_port (
     .clk       (clk),
-    .reset     (reset_pin),
-    .in_valid  (drsp_valid && port_open),
+    .reset     (reset_north),
+    .in_valid  (drsp_valid && north_open),
     .in_ready  (drsp_skid_ready),
     .in_data   (drsp_data),
     .out_valid (drsp_word_valid),
-    .out_ready (drsp_word_ready && !reset_pin),
+    .out_ready (drsp_word_ready),
     .out_data  (drsp_word)
   );
 
-  assign drsp_ready = drsp_skid_ready && port_open;
+  assign drsp_ready = drsp_skid_ready && north_open;
 
   // East segment port register
   rte_skid #(
     .WIDTH (SEG_BITS)
   ) u_seg_port (
     .clk       (clk),
-    .reset     (reset_pin),
+    .reset     (reset_east),
     .in_valid  (seg_word_valid),
     .in_ready  (seg_word_ready),
     .in_data   (seg_word),
     .out_valid (seg_skid_valid),
-    .out_ready (seg_ready && !reset_pin),
+    .out_ready (seg_ready),
     .out_data  (seg_out)
   );
 
-  assign seg_valid = seg_skid_valid && !reset_pin;
+  assign seg_valid = seg_skid_valid && !reset_east;
   assign seg_data = seg_out;
 
   // Count a resend done at its last beat
@@ -367,16 +377,16 @@ module bromo_rte
     .WIDTH (CPL_BITS)
   ) u_cpl_port (
     .clk       (clk),
-    .reset     (reset_pin),
+    .reset     (reset_south),
     .in_valid  (cpl_word_valid),
     .in_ready  (cpl_word_ready),
     .in_data   (cpl_word),
     .out_valid (cpl_skid_valid),
-    .out_ready (cpl_ready && !reset_pin),
+    .out_ready (cpl_ready),
     .out_data  (cpl_data)
   );
 
-  assign cpl_valid = cpl_skid_valid && !reset_pin;
+  assign cpl_valid = cpl_skid_valid && !reset_south;
 
   // Tie off the scan chains
   assign scan_out = '0;

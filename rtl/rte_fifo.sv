@@ -28,7 +28,17 @@ module rte_fifo #(
   assign pop = pop_valid && pop_ready;
   assign push_ready = (count != COUNT_BITS'(DEPTH));
   assign pop_valid = (count != '0);
-  assign pop_data = entry[read_pointer];
+
+  // Read and write through index compares, so that no pointer value can pass the
+  // last entry when DEPTH is not a power of two
+  always_comb begin
+    pop_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_pointer == POINTER_BITS'(index)) begin
+        pop_data = entry[index];
+      end
+    end
+  end
 
   // Advance pointers and count
   always_ff @(posedge clk) begin
@@ -49,8 +59,10 @@ module rte_fifo #(
 
   // Store entries
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (push && (write_pointer == POINTER_BITS'(index))) begin
+        entry[index] <= push_data;
+      end
     end
   end
 

@@ -255,7 +255,8 @@ module rte_hole_search
   record_t [RING_SLOTS-1:0] match_record;
 
   for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_slot
-    logic [5:0]  slot_compare_buffer;
+    logic        slot_clk;
+    logic [3:0]  slot_compare_buffer;
     logic [3:0]  slot_match_buffer;
     seq_t        slot_hole_start;
     seq_t        record_start;
@@ -271,26 +272,32 @@ module rte_hole_search
     logic        slot_hit;
     logic        match_hit;
 
-    // Copy the buffer select and the hole start into each slot, with several
-    // copies of the select, so that none drives more than one word
+    // Copy the hole start and the picked buffer's record fields into each slot
+    // at the pick, so that compare 1 starts from registers beside its macro
+    rte_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (advance),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_compare_buffer <= {4{pick_buffer}};
+      slot_hole_start     <= pick_start;
+      record_start        <= buffer_record[pick_buffer][slot].start;
+      record_length       <= buffer_record[pick_buffer][slot].length;
+      record_live         <= view_info[pick_buffer].live[slot];
+    end
+
     always_ff @(posedge clk) begin
       if (advance) begin
-        slot_compare_buffer <= {6{pick_buffer}};
-        slot_match_buffer   <= slot_compare_buffer[3:0];
-        slot_hole_start     <= pick_start;
+        slot_match_buffer <= slot_compare_buffer;
       end
     end
 
     for (genvar part = 0; part < 4; part++) begin : g_part
       assign match_record[slot][32*part +: 32] = buffer_record[slot_match_buffer[part]][slot][32*part +: 32];
     end
-
-    for (genvar part = 0; part < 4; part++) begin : g_start
-      assign record_start[8*part +: 8] = buffer_record[slot_compare_buffer[part]][slot].start[8*part +: 8];
-    end
-
-    assign record_length = buffer_record[slot_compare_buffer[4]][slot].length;
-    assign record_live   = info[slot_compare_buffer[5]].live[slot];
 
     // Compare 1: the hole start lies in the record when its offset into the
     // record is below the length. The low 24 bits of the offset meet the

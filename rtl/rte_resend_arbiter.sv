@@ -24,19 +24,21 @@ module rte_resend_arbiter
 
   assign load = !grant_valid || grant_ready;
 
-  // Pick the first request after the last grant
+  // Pick the first request after the last grant: the lowest requesting slice
+  // above it, else the lowest requesting slice. The scan stays within the
+  // request vector for any slice count.
   always_comb begin
     chosen = last_slice;
     any_request = 1'b0;
-    for (int offset = NUM_SLICES; offset >= 1; offset--) begin
-      int slice;
-      slice = int'(last_slice) + offset;
-      if (slice >= NUM_SLICES) begin
-        slice = slice - NUM_SLICES;
-      end
+    for (int slice = NUM_SLICES - 1; slice >= 0; slice--) begin
       if (req_valid[slice]) begin
         chosen = INDEX_BITS'(slice);
         any_request = 1'b1;
+      end
+    end
+    for (int slice = NUM_SLICES - 1; slice >= 0; slice--) begin
+      if (req_valid[slice] && (INDEX_BITS'(slice) > last_slice)) begin
+        chosen = INDEX_BITS'(slice);
       end
     end
   end
@@ -62,8 +64,10 @@ module rte_resend_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (load && any_request) begin
-      grant <= req[chosen];
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      if (load && any_request && (chosen == INDEX_BITS'(slice))) begin
+        grant <= req[slice];
+      end
     end
   end
 

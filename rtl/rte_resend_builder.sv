@@ -42,6 +42,7 @@ module rte_resend_builder
     logic        data_digest;
     logic [23:0] length;
     logic [4:0]  offset;
+    logic        single;
   } fetch_t;
 
   // Segment fields that travel with a beat
@@ -129,7 +130,9 @@ module rte_resend_builder
   logic         current_clk;
   logic         load;
   logic [3:0]   write_pointer;
-  logic [3:0]   load_pointer;
+  logic [FETCH_WINDOW-1:0] load_slot;
+  fetch_t       head;
+  seq_t         head_start;
   logic [4:0]   fetch_count;
   logic [4:0]   waiting;
 
@@ -264,7 +267,9 @@ module rte_resend_builder
     header_digest: req.record.header_digest,
     data_digest:   req.record.data_digest,
     length:        req.record.length,
-    offset:        req.record.handle[4:0]
+    offset:        req.record.handle[4:0],
+    single:        (req.record.length[23:6] == '0)
+                   && ((7'(req.record.length[5:0]) + 7'(req.record.handle[4:0])) <= 7'd32)
   };
 
   for (genvar slot = 0; slot < FETCH_WINDOW; slot++) begin : g_entry
@@ -288,22 +293,46 @@ module rte_resend_builder
     assign entry_start[slot] = stored_start;
   end
 
+  // Read the oldest entry through a one-hot pointer, so that each pointer bit
+  // selects one entry and no encoded select fans out over the whole FIFO
+  always_comb begin
+    head       = '0;
+    head_start = '0;
+    for (int slot = 0; slot < FETCH_WINDOW; slot++) begin
+      head       = head | ({$bits(fetch_t){load_slot[slot]}} & entry[slot]);
+      head_start = head_start | ({32{load_slot[slot]}} & entry_start[slot]);
+    end
+  end
+
   // Count fetches in the window and entries not yet loaded
+  // Both counts are formed for either value of the late finish and load, which
+  // select only at the registers.
+  logic [4:0] fetch_same;
+  logic [4:0] fetch_less;
+  logic [4:0] waiting_same;
+  logic [4:0] waiting_less;
+
   assign load = (waiting != 5'd0) && (!current_valid || finish);
+  assign fetch_same = fetch_count + 5'(accept);
+  assign fetch_less = fetch_count + 5'(accept) - 5'd1;
+  assign waiting_same = waiting + 5'(accept);
+  assign waiting_less = waiting + 5'(accept) - 5'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= 4'd0;
-      load_pointer  <= 4'd0;
+      load_slot     <= FETCH_WINDOW'(1);
       fetch_count   <= 5'd0;
       waiting       <= 5'd0;
       current_valid <= 1'b0;
       outstanding   <= 5'd0;
     end else begin
       write_pointer <= write_pointer + 4'(accept);
-      load_pointer  <= load_pointer + 4'(load);
-      fetch_count   <= fetch_count + 5'(accept) - 5'(finish);
-      waiting       <= waiting + 5'(accept) - 5'(load);
+      if (load) begin
+        load_slot <= {load_slot[FETCH_WINDOW-2:0], load_slot[FETCH_WINDOW-1]};
+      end
+      fetch_count <= finish ? fetch_less : fetch_same;
+      waiting     <= load ? waiting_less : waiting_same;
       if (load) begin
         current_valid <= 1'b1;
       end else if (finish) begin
@@ -322,7 +351,7 @@ module rte_resend_builder
   );
 
   always_ff @(posedge current_clk) begin
-    current <= entry[load_pointer];
+    current <= head;
   end
 
   // Check the tag of each DMA beat
@@ -345,7 +374,7 @@ module rte_resend_builder
   // Decode the position in the current PDU
   assign aligned = (current.offset == 5'd0);
   assign last_segment = (remaining[23:6] == '0) && (!remaining[5] || (remaining[4:0] == 5'd0));
-  assign single_beat = (current.length[23:6] == '0) && ((7'(current.length[5:0]) + 7'(current.offset)) <= 7'd32);
+  assign single_beat = current.single;
   assign ends_here = (remaining[23:7] == '0) && ((8'(remaining[6:0]) + 8'(current.offset)) <= 8'd64);
 
   // Decide what the realigner emits
@@ -393,8 +422,8 @@ module rte_resend_builder
 
   always_ff @(posedge progress_clk) begin
     if (load) begin
-      remaining     <= entry[load_pointer].length;
-      next_sequence <= entry_start[load_pointer];
+      remaining     <= head.length;
+      next_sequence <= head_start;
       beat_index    <= 4'd0;
     end else begin
       remaining     <= remaining - (emit ? 24'd32 : 24'd0);

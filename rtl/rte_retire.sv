@@ -7,7 +7,8 @@ module rte_retire
   input  logic                        enable,
   input  logic                        ack_later,
   input  seq_t                        old_ack,
-  input  seq_t                        received_ack,
+  input  seq_t [RING_SLOTS-1:0]       slot_old_ack,
+  input  seq_t [RING_SLOTS-1:0]       slot_received_ack,
   input  logic [RING_SLOTS*128-1:0]   records,
   input  logic [2:0]                  tail,
   input  logic [3:0]                  used,
@@ -40,9 +41,13 @@ module rte_retire
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Find covered records in merge 1
+  // Find records in the window in merge 1
+  // Each slot compares its end with its own copies of both cumulative ACKs, taken
+  // with the records. The ACK order and the live slots join in merge 2, so that no
+  // central result has to reach the slots in merge 1.
 
-  logic [RING_SLOTS-1:0] covered;
+  logic [RING_SLOTS-1:0] window;
+  logic [RING_SLOTS-1:0] live;
   logic [RING_SLOTS-1:0] last;
 
   for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_slot
@@ -52,22 +57,19 @@ module rte_retire
     logic [1:0] past_old;
     logic [1:0] past_new;
     logic [2:0] position;
-    logic       live;
 
     assign record = records[slot*128 +: 128];
 
     // Compare the end with both cumulative ACKs
-    assign past_old = place_end(record.start, record.length, old_ack);
-    assign past_new = place_end(record.start, record.length, received_ack);
+    assign past_old = place_end(record.start, record.length, slot_old_ack[slot]);
+    assign past_new = place_end(record.start, record.length, slot_received_ack[slot]);
 
     // Keep only slots from tail to head
-    assign position = 3'(slot) - tail;
-    assign live     = {1'b0, position} < used;
+    assign position   = 3'(slot) - tail;
+    assign live[slot] = {1'b0, position} < used;
 
-    assign covered[slot] = enable && ack_later && live
-                           && !past_old[1] && !past_old[0]
-                           && (past_new[1] || past_new[0]);
-    assign last[slot]    = record.last;
+    assign window[slot] = !past_old[1] && !past_old[0] && (past_new[1] || past_new[0]);
+    assign last[slot]   = record.last;
   end
 
   // Test an appended record against the old cumulative ACK
@@ -78,19 +80,27 @@ module rte_retire
 
   // Merge register
 
-  logic [RING_SLOTS-1:0] mid_covered;
+  logic [RING_SLOTS-1:0] mid_window;
+  logic [RING_SLOTS-1:0] mid_live;
+  logic                  mid_moved;
   logic [RING_SLOTS-1:0] mid_last;
   logic [2:0]            mid_tail;
   logic [3:0]            mid_used;
 
   always_ff @(posedge clk) begin
-    mid_covered <= covered;
-    mid_last    <= last;
-    mid_tail    <= tail;
-    mid_used    <= used;
+    mid_window <= window;
+    mid_live   <= live;
+    mid_moved  <= enable && ack_later;
+    mid_last   <= last;
+    mid_tail   <= tail;
+    mid_used   <= used;
   end
 
   // Free the covered run at the tail in merge 2
+
+  logic [RING_SLOTS-1:0] covered;
+
+  assign covered = mid_window & mid_live & {RING_SLOTS{mid_moved}};
 
   logic [RING_SLOTS-1:0] ordered;
   logic [RING_SLOTS-1:0] run;
@@ -100,7 +110,7 @@ module rte_retire
     logic [2:0] slot;
 
     assign slot          = mid_tail + 3'(step);
-    assign ordered[step] = mid_covered[slot];
+    assign ordered[step] = covered[slot];
   end
 
   assign run[0] = ordered[0];
@@ -121,6 +131,6 @@ module rte_retire
 
   assign next_tail     = mid_tail + freed[2:0];
   assign next_used     = mid_used - freed;
-  assign release_slots = mid_covered & mid_last;
+  assign release_slots = covered & mid_last;
 
 endmodule

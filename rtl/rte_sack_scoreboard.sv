@@ -5,7 +5,9 @@ module rte_sack_scoreboard
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic [1:0]           repeat_threshold,
+  input  logic                 capture_load,
   input  logic                 m1_valid,
   input  logic [1:0]           m1_kind,
   input  logic [7:0]           m1_index,
@@ -18,7 +20,10 @@ module rte_sack_scoreboard
   input  logic                 m1_forward,
   input  state_word_t          m1_state_read,
   input  logic [255:0]         m1_sack_read,
+  input  logic [255:0]         m1_sack_copy,
   input  logic [8*128-1:0]     m1_records,
+  input  seq_t [7:0]           m1_slot_old_ack,
+  input  seq_t [7:0]           m1_slot_received_ack,
   output logic                 m2_valid,
   output logic [1:0]           m2_kind,
   output logic [7:0]           m2_index,
@@ -46,6 +51,8 @@ module rte_sack_scoreboard
   localparam int INTERVALS = 2 * SACK_BLOCKS;
   localparam int STORED_PAIRS = SACK_BLOCKS * (SACK_BLOCKS - 1) / 2;
   localparam int PAIRS = INTERVALS * (INTERVALS - 1) / 2 - STORED_PAIRS;
+  localparam int RECEIVED_PAIRS = STORED_PAIRS;
+  localparam int RECEIVED_REACHES = SACK_BLOCKS * (SACK_BLOCKS - 1);
 
   // State word bits below the reserved field, which is never registered
   localparam int STATE_BITS = $bits(state_word_t) - $bits(m2_state.reserved);
@@ -73,6 +80,16 @@ module rte_sack_scoreboard
     return upper * (upper - 1) / 2 - STORED_PAIRS + lower;
   endfunction
 
+  // Bit of a pair of received blocks, lower below upper
+  function automatic int received_pair(int lower, int upper);
+    return upper * (upper - 1) / 2 + lower;
+  endfunction
+
+  // Bit of received block m's left edge against received block k's right edge
+  function automatic int received_reach(int m, int k);
+    return m * (SACK_BLOCKS - 1) + ((k < m) ? k : k - 1);
+  endfunction
+
   typedef logic [INTERVALS-1:0][INTERVALS-1:0] matrix_t;
 
   // Fill a pair relation in both directions, stored pairs from their sorted order
@@ -95,14 +112,106 @@ module rte_sack_scoreboard
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Capture cycle: received fields
+
+  // Compare the received fields among themselves while the memories are read
+  logic [SACK_BLOCKS-1:0]      present_next;
+  logic [SACK_BLOCKS-1:0]      left_new_next;
+  logic [SACK_BLOCKS-1:0]      right_new_next;
+  logic [RECEIVED_PAIRS-1:0]   left_order_next;
+  logic [RECEIVED_PAIRS-1:0]   right_order_next;
+  logic [RECEIVED_REACHES-1:0] reaches_next;
+  logic [2:0]                  invalid_next;
+
+  always_comb begin
+    invalid_next = {2'b00, m1_ack.block_count > 3'(SACK_BLOCKS)};
+    for (int block = 0; block < SACK_BLOCKS; block++) begin
+      logic listed;
+      logic valid;
+
+      listed                = m1_ack.block_count > 3'(block);
+      valid                 = is_later(m1_ack.block[block].right, m1_ack.block[block].left);
+      present_next[block]   = listed && valid;
+      invalid_next          = invalid_next + {2'b00, listed && !valid};
+      left_new_next[block]  = !is_later(m1_ack.block[block].left, m1_ack.cumulative_ack);
+      right_new_next[block] = !is_later(m1_ack.block[block].right, m1_ack.cumulative_ack);
+    end
+    for (int upper = 1; upper < SACK_BLOCKS; upper++) begin
+      for (int lower = 0; lower < upper; lower++) begin
+        left_order_next[received_pair(lower, upper)]  = not_after(m1_ack.block[lower].left,
+                                                                  m1_ack.block[upper].left);
+        right_order_next[received_pair(lower, upper)] = not_after(m1_ack.block[upper].right,
+                                                                  m1_ack.block[lower].right);
+      end
+    end
+    for (int m = 0; m < SACK_BLOCKS; m++) begin
+      for (int k = 0; k < SACK_BLOCKS; k++) begin
+        if (m != k) begin
+          reaches_next[received_reach(m, k)] = not_after(m1_ack.block[m].left, m1_ack.block[k].right);
+        end
+      end
+    end
+  end
+
+  // Copy the received fields beside the compares of merge 1. The issue register
+  // of the scheduler would otherwise drive every compare across the channel.
+  seq_t                          ack_cumulative;
+  sack_block_t [1:0]             ack_low_block;
+  sack_block_t [1:0]             ack_high_block;
+  sack_block_t [SACK_BLOCKS-1:0] ack_block;
+  logic [SACK_BLOCKS-1:0]        ack_present;
+  logic [SACK_BLOCKS-1:0]        ack_left_new;
+  logic [SACK_BLOCKS-1:0]        ack_right_new;
+  logic [RECEIVED_PAIRS-1:0]     ack_left_order;
+  logic [RECEIVED_PAIRS-1:0]     ack_right_order;
+  logic [RECEIVED_REACHES-1:0]   ack_reaches;
+  logic [2:0]                    ack_invalid_count;
+  logic                          ack_low_clk;
+  logic                          ack_high_clk;
+
+  rte_clock_gate u_ack_low_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (ack_low_clk)
+  );
+
+  rte_clock_gate u_ack_high_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (ack_high_clk)
+  );
+
+  always_ff @(posedge ack_low_clk) begin
+    ack_cumulative    <= m1_ack.cumulative_ack;
+    ack_low_block     <= m1_ack.block[1:0];
+    ack_present       <= present_next;
+    ack_left_new      <= left_new_next;
+    ack_right_new     <= right_new_next;
+    ack_invalid_count <= invalid_next;
+  end
+
+  always_ff @(posedge ack_high_clk) begin
+    ack_high_block  <= m1_ack.block[3:2];
+    ack_left_order  <= left_order_next;
+    ack_right_order <= right_order_next;
+    ack_reaches     <= reaches_next;
+  end
+
+  assign ack_block = {ack_high_block, ack_low_block};
+
+  // ---------------------------------------------------------------------------
   // Merge 1
 
   // Select forwarded or read state
   state_word_t                   state;
   sack_block_t [SACK_BLOCKS-1:0] stored;
+  sack_block_t [SACK_BLOCKS-1:0] stored_copy;
 
   assign state  = m1_forward ? m2_state : m1_state_read;
   assign stored = m1_forward ? m2_sack : m1_sack_read;
+  assign stored_copy = m1_forward ? m2_sack : m1_sack_copy;
 
   // Decode the operation
   logic is_ack;
@@ -148,10 +257,9 @@ module rte_sack_scoreboard
   placement_t read_placement;
   placement_t placement;
 
-  assign forwarded_placement = place(m2_state.cumulative_ack, m2_sack,
-                                     m1_ack.cumulative_ack, m1_ack.block);
+  assign forwarded_placement = place(m2_state.cumulative_ack, m2_sack, ack_cumulative, ack_block);
   assign read_placement      = place(m1_state_read.cumulative_ack, m1_sack_read,
-                                     m1_ack.cumulative_ack, m1_ack.block);
+                                     ack_cumulative, ack_block);
   assign placement           = m1_forward ? forwarded_placement : read_placement;
 
   // Choose the new cumulative ACK
@@ -161,7 +269,7 @@ module rte_sack_scoreboard
   logic ack_later;
 
   assign old_ack      = state.cumulative_ack;
-  assign received_ack = m1_ack.cumulative_ack;
+  assign received_ack = ack_cumulative;
   assign ack_later    = placement.ack_later;
   assign new_ack      = ack_later ? received_ack : old_ack;
 
@@ -169,7 +277,6 @@ module rte_sack_scoreboard
   seq_t [INTERVALS-1:0]   left_edge;
   seq_t [INTERVALS-1:0]   right_edge;
   logic [INTERVALS-1:0]   present;
-  logic [SACK_BLOCKS-1:0] received_invalid;
 
   for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_stored
     assign left_edge[block]  = stored[block].left;
@@ -180,20 +287,13 @@ module rte_sack_scoreboard
   for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_received
     localparam int K = SACK_BLOCKS + block;
 
-    logic listed;
-
-    assign left_edge[K]  = m1_ack.block[block].left;
-    assign right_edge[K] = m1_ack.block[block].right;
-    assign listed        = m1_ack.block_count > 3'(block);
-
-    assign present[K]              = listed && is_later(right_edge[K], left_edge[K]);
-    assign received_invalid[block] = listed && !is_later(right_edge[K], left_edge[K]);
+    assign left_edge[K]  = ack_block[block].left;
+    assign right_edge[K] = ack_block[block].right;
+    assign present[K]    = ack_present[block];
   end
 
   // Compare the edges, apart from the order of the two ACKs
   logic                   first_on_ack;
-  logic [SACK_BLOCKS-1:0] received_left_new;
-  logic [SACK_BLOCKS-1:0] received_right_new;
   logic [PAIRS-1:0]       left_order;
   logic [PAIRS-1:0]       after_pair;
   logic [SACK_BLOCKS-1:0] start_reach;
@@ -202,17 +302,34 @@ module rte_sack_scoreboard
 
   assign first_on_ack = left_edge[0] == old_ack;
 
-  for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_received_new
-    assign received_left_new[block]  = !is_later(left_edge[SACK_BLOCKS+block], received_ack);
-    assign received_right_new[block] = !is_later(right_edge[SACK_BLOCKS+block], received_ack);
+  // Compare stored edges with received blocks 2 and 3 through the second copy of
+  // the stored blocks, so that each copy drives half of the pair compares
+  seq_t [1:0][SACK_BLOCKS-1:0] pair_left;
+  seq_t [1:0][SACK_BLOCKS-1:0] pair_right;
+
+  for (genvar block = 0; block < SACK_BLOCKS; block++) begin : g_pair_edge
+    assign pair_left[0][block]  = stored[block].left;
+    assign pair_right[0][block] = stored[block].right;
+    assign pair_left[1][block]  = stored_copy[block].left;
+    assign pair_right[1][block] = stored_copy[block].right;
   end
 
+  // Received pairs were compared in the capture cycle
   for (genvar upper = SACK_BLOCKS; upper < INTERVALS; upper++) begin : g_upper
     for (genvar lower = 0; lower < upper; lower++) begin : g_lower
       localparam int P = pair_index(lower, upper);
 
-      assign left_order[P] = not_after(left_edge[lower], left_edge[upper]);
-      assign after_pair[P] = not_after(right_edge[upper], right_edge[lower]);
+      if (lower < SACK_BLOCKS) begin : g_mixed
+        localparam int C = (upper >= SACK_BLOCKS + 2) ? 1 : 0;
+
+        assign left_order[P] = not_after(pair_left[C][lower], left_edge[upper]);
+        assign after_pair[P] = not_after(right_edge[upper], pair_right[C][lower]);
+      end else begin : g_received
+        localparam int R = received_pair(lower - SACK_BLOCKS, upper - SACK_BLOCKS);
+
+        assign left_order[P] = ack_left_order[R];
+        assign after_pair[P] = ack_right_order[R];
+      end
     end
   end
 
@@ -220,8 +337,16 @@ module rte_sack_scoreboard
     for (genvar k = 0; k < INTERVALS; k++) begin : g_edge_column
       if ((m < SACK_BLOCKS && k < SACK_BLOCKS) || m == k) begin : g_fixed
         assign edge_reaches[m][k] = 1'b1;
-      end else begin : g_mixed
-        assign edge_reaches[m][k] = not_after(left_edge[m], right_edge[k]);
+      end else if (m >= SACK_BLOCKS && k >= SACK_BLOCKS) begin : g_received
+        assign edge_reaches[m][k] = ack_reaches[received_reach(m - SACK_BLOCKS, k - SACK_BLOCKS)];
+      end else if (m < SACK_BLOCKS) begin : g_stored_left
+        localparam int C = (k >= SACK_BLOCKS + 2) ? 1 : 0;
+
+        assign edge_reaches[m][k] = not_after(pair_left[C][m], right_edge[k]);
+      end else begin : g_stored_right
+        localparam int C = (m >= SACK_BLOCKS + 2) ? 1 : 0;
+
+        assign edge_reaches[m][k] = not_after(left_edge[m], pair_right[C][k]);
       end
     end
   end
@@ -262,12 +387,9 @@ module rte_sack_scoreboard
   // everything below depends on it
   typedef struct packed {
     logic [INTERVALS-1:0]   low_left;
-    logic [INTERVALS-1:0]   interval;
+    logic [INTERVALS-1:0]   union_start;
+    logic [INTERVALS-1:0]   union_end;
     logic [PAIRS-1:0]       first_pair;
-    logic [SACK_BLOCKS-1:0] left_by_stored;
-    logic [SACK_BLOCKS-1:0] right_by_stored;
-    logic [INTERVALS-1:0]   left_by_received;
-    logic [INTERVALS-1:0]   right_by_received;
     logic [SACK_BLOCKS-1:0] hole_kept;
   } order_t;
 
@@ -285,6 +407,8 @@ module rte_sack_scoreboard
     logic [INTERVALS-1:0]   left_by_received;
     logic [INTERVALS-1:0]   right_by_received;
     logic [SACK_BLOCKS-1:0] hole_kept;
+    logic [INTERVALS-1:0]   union_start;
+    logic [INTERVALS-1:0]   union_end;
 
     // Place the edges against the new cumulative ACK. Stored edges lie after
     // the old cumulative ACK, except a block 0 that starts on it.
@@ -292,8 +416,8 @@ module rte_sack_scoreboard
       if (later == 1) begin : g_later
         assign low_left[block]               = placement.stored_left[block];
         assign low_right[block]              = placement.stored_right[block];
-        assign low_left[SACK_BLOCKS+block]   = received_left_new[block];
-        assign low_right[SACK_BLOCKS+block]  = received_right_new[block];
+        assign low_left[SACK_BLOCKS+block]   = ack_left_new[block];
+        assign low_right[SACK_BLOCKS+block]  = ack_right_new[block];
       end else begin : g_earlier
         assign low_left[block]               = (block == 0) && first_on_ack;
         assign low_right[block]              = 1'b0;
@@ -334,7 +458,7 @@ module rte_sack_scoreboard
     end
 
     // Find the intervals that cover each left and right edge, split by stored and received
-    // neighbours so that merge 2 finishes the union starts and ends
+    // neighbours
     // Stored blocks never cover each other, so only received edges have stored neighbours.
     always_comb begin
       for (int k = 0; k < INTERVALS; k++) begin
@@ -388,15 +512,17 @@ module rte_sack_scoreboard
       assign hole_kept[hole] = hole_steady[hole] && start_held && !touched;
     end
 
+    // Keep the intervals whose edges no other interval covers, so that the union
+    // starts and ends leave merge 1 finished and merge 2 ranks them at once
+    assign union_start = interval & ~left_by_received & ~{left_by_stored, {SACK_BLOCKS{1'b0}}};
+    assign union_end   = interval & ~right_by_received & ~{right_by_stored, {SACK_BLOCKS{1'b0}}};
+
     assign order[later] = '{
-      low_left:          low_left,
-      interval:          interval,
-      first_pair:        first_pair,
-      left_by_stored:    left_by_stored,
-      right_by_stored:   right_by_stored,
-      left_by_received:  left_by_received,
-      right_by_received: right_by_received,
-      hole_kept:         hole_kept
+      low_left:    low_left,
+      union_start: union_start,
+      union_end:   union_end,
+      first_pair:  first_pair,
+      hole_kept:   hole_kept
     };
   end
 
@@ -406,22 +532,16 @@ module rte_sack_scoreboard
   assign chosen = order[ack_later];
 
   // Route an append record through blocks 0 and 1
-  logic [INTERVALS-1:0] kept_interval;
+  logic [INTERVALS-1:0] kept_start;
+  logic [INTERVALS-1:0] kept_end;
 
-  assign kept_interval = is_append ? INTERVALS'(2'b11) : chosen.interval;
+  assign kept_start = is_append ? INTERVALS'(2'b11) : chosen.union_start;
+  assign kept_end   = is_append ? INTERVALS'(2'b11) : chosen.union_end;
 
   // Count invalid received blocks, and once more for a block count above four
   logic [2:0] invalid_count;
 
-  always_comb begin
-    invalid_count = {2'b00, m1_ack.block_count > 3'(SACK_BLOCKS)};
-    for (int block = 0; block < SACK_BLOCKS; block++) begin
-      invalid_count = invalid_count + {2'b00, received_invalid[block]};
-    end
-    if (!ack_update) begin
-      invalid_count = '0;
-    end
-  end
+  assign invalid_count = ack_update ? ack_invalid_count : 3'd0;
 
   // Sort out the append
   record_t           stored_record;
@@ -487,7 +607,8 @@ module rte_sack_scoreboard
     .enable         (ack_update),
     .ack_later      (ack_later),
     .old_ack        (old_ack),
-    .received_ack   (received_ack),
+    .slot_old_ack   (m1_slot_old_ack),
+    .slot_received_ack (m1_slot_received_ack),
     .records        (m1_records),
     .tail           (base.tail),
     .used           (base.used),
@@ -519,11 +640,8 @@ module rte_sack_scoreboard
   logic [STATE_BITS-1:0]           mid_base;
   seq_t [INTERVALS-1:0]            mid_left;
   seq_t [INTERVALS-1:0]            mid_right;
-  logic [INTERVALS-1:0]            mid_interval;
-  logic [SACK_BLOCKS-1:0]          mid_left_stored;
-  logic [SACK_BLOCKS-1:0]          mid_right_stored;
-  logic [INTERVALS-1:0]            mid_left_received;
-  logic [INTERVALS-1:0]            mid_right_received;
+  logic [INTERVALS-1:0]            mid_union_start;
+  logic [INTERVALS-1:0]            mid_union_end;
   logic [INTERVALS-1:0]            mid_low_left;
   logic [PAIRS-1:0]                mid_first_pair;
   logic [PAIRS-1:0]                mid_after_pair;
@@ -555,11 +673,8 @@ module rte_sack_scoreboard
     mid_base           <= base[STATE_BITS-1:0];
     mid_left           <= clipped_left;
     mid_right          <= kept_right;
-    mid_interval       <= kept_interval;
-    mid_left_stored    <= chosen.left_by_stored;
-    mid_right_stored   <= chosen.right_by_stored;
-    mid_left_received  <= chosen.left_by_received;
-    mid_right_received <= chosen.right_by_received;
+    mid_union_start    <= kept_start;
+    mid_union_end      <= kept_end;
     mid_low_left       <= chosen.low_left;
     mid_hole_kept      <= chosen.hole_kept;
     mid_kept_count     <= kept_count;
@@ -569,15 +684,6 @@ module rte_sack_scoreboard
 
   // ---------------------------------------------------------------------------
   // Merge 2
-
-  // Finish the union starts and ends
-  logic [INTERVALS-1:0] union_start;
-  logic [INTERVALS-1:0] union_end;
-
-  assign union_start = mid_interval & ~mid_left_received
-                       & ~{mid_left_stored, {SACK_BLOCKS{1'b0}}};
-  assign union_end   = mid_interval & ~mid_right_received
-                       & ~{mid_right_stored, {SACK_BLOCKS{1'b0}}};
 
   // Restore the order of starts and of ends
   matrix_t start_before;
@@ -598,12 +704,12 @@ module rte_sack_scoreboard
       start_rank = '0;
       end_rank   = '0;
       for (int m = 0; m < INTERVALS; m++) begin
-        start_rank = start_rank + {2'b00, union_start[m] && start_before[m][k]};
-        end_rank   = end_rank + {2'b00, union_end[m] && end_before[m][k]};
+        start_rank = start_rank + {2'b00, mid_union_start[m] && start_before[m][k]};
+        end_rank   = end_rank + {2'b00, mid_union_end[m] && end_before[m][k]};
       end
       for (int j = 0; j < SACK_BLOCKS; j++) begin
-        pick_start[j][k] = union_start[k] && (start_rank == 3'(j));
-        pick_end[j][k]   = union_end[k] && (end_rank == 3'(j));
+        pick_start[j][k] = mid_union_start[k] && (start_rank == 3'(j));
+        pick_end[j][k]   = mid_union_end[k] && (end_rank == 3'(j));
       end
     end
   end
@@ -628,7 +734,7 @@ module rte_sack_scoreboard
   always_comb begin
     start_total = '0;
     for (int k = 0; k < INTERVALS; k++) begin
-      start_total = start_total + {3'b000, union_start[k]};
+      start_total = start_total + {3'b000, mid_union_start[k]};
     end
     block_total = (start_total > 4'(SACK_BLOCKS)) ? 3'(SACK_BLOCKS) : start_total[2:0];
   end

@@ -304,13 +304,32 @@ module rte_slice
   assign capture_record = capture_load && !freeze;
 
   record_t [RING_SLOTS-1:0] record_capture;
+  seq_t [RING_SLOTS-1:0]    slot_old_ack;
+  seq_t [RING_SLOTS-1:0]    slot_received_ack;
   logic [127:0]             sack_low_capture;
   logic [127:0]             sack_high_capture;
+  logic [127:0]             sack_low_copy;
+  logic [127:0]             sack_high_copy;
   state_word_t              state_capture;
+  seq_t                     old_ack_next;
+
+  // Give each slot its own copy of both cumulative ACKs for retirement, so that
+  // merge 1 compares every record end with registers in its own channel
+  always_comb begin
+    if (capture_forward) begin
+      old_ack_next = m2_next_state.cumulative_ack;
+    end else if (bypass_state) begin
+      old_ack_next = state_write_data.cumulative_ack;
+    end else begin
+      old_ack_next = state_read[31:0];
+    end
+  end
 
   for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_capture
     logic    gated_clk;
     record_t captured;
+    seq_t    old_ack;
+    seq_t    received_ack;
 
     rte_clock_gate u_gate (
       .clk         (clk),
@@ -320,10 +339,14 @@ module rte_slice
     );
 
     always_ff @(posedge gated_clk) begin
-      captured <= record_read[slot];
+      captured     <= record_read[slot];
+      old_ack      <= old_ack_next;
+      received_ack <= m1_ack.cumulative_ack;
     end
 
-    assign record_capture[slot] = captured;
+    assign record_capture[slot]    = captured;
+    assign slot_old_ack[slot]      = old_ack;
+    assign slot_received_ack[slot] = received_ack;
   end
 
   logic sack_low_clk;
@@ -352,25 +375,29 @@ module rte_slice
   );
 
   // Take the result of the merge 2 in progress when it is an ACK of the same
-  // index, else a write-back that the memory has not yet done, else the read data
-  always_ff @(posedge sack_low_clk) begin
+  // index, else a write-back that the memory has not yet done, else the read data.
+  // The blocks are captured twice, so that each copy feeds half of the compares
+  // against the received blocks in merge 1.
+  logic [255:0] sack_next;
+
+  always_comb begin
     if (capture_forward) begin
-      sack_low_capture <= m2_next_sack[127:0];
+      sack_next = m2_next_sack;
     end else if (bypass_sack) begin
-      sack_low_capture <= sack_write_data[127:0];
+      sack_next = sack_write_data;
     end else begin
-      sack_low_capture <= sack_low_read;
+      sack_next = {sack_high_read, sack_low_read};
     end
   end
 
+  always_ff @(posedge sack_low_clk) begin
+    sack_low_capture <= sack_next[127:0];
+    sack_low_copy    <= sack_next[127:0];
+  end
+
   always_ff @(posedge sack_high_clk) begin
-    if (capture_forward) begin
-      sack_high_capture <= m2_next_sack[255:128];
-    end else if (bypass_sack) begin
-      sack_high_capture <= sack_write_data[255:128];
-    end else begin
-      sack_high_capture <= sack_high_read;
-    end
+    sack_high_capture <= sack_next[255:128];
+    sack_high_copy    <= sack_next[255:128];
   end
 
   always_ff @(posedge state_clk) begin
@@ -387,7 +414,9 @@ module rte_slice
   rte_sack_scoreboard u_scoreboard (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .repeat_threshold  (repeat_threshold),
+    .capture_load      (capture_record),
     .m1_valid          (m1_valid),
     .m1_kind           (m1_kind),
     .m1_index          (m1_index),
@@ -398,7 +427,10 @@ module rte_slice
     .m1_forward        (1'b0),
     .m1_state_read     (state_capture),
     .m1_sack_read      ({sack_high_capture, sack_low_capture}),
+    .m1_sack_copy      ({sack_high_copy, sack_low_copy}),
     .m1_records        (record_capture),
+    .m1_slot_old_ack   (slot_old_ack),
+    .m1_slot_received_ack (slot_received_ack),
     .m2_valid          (m2_valid),
     .m2_kind           (m2_kind),
     .m2_index          (m2_index),
@@ -689,12 +721,16 @@ module rte_slice
   // Hold issue while the completion queue could overflow. An operation confirmed
   // now pushes four cycles later, and the one ahead of it may push before then.
   // The hold is registered a cycle ahead of the confirm, so the operation then
-  // in merge 2 counts as a push.
+  // in merge 2 counts as a push. Issue also waits while invalid blocks wait to be
+  // pulsed, because an ACK can carry five counts and the pulse takes one a cycle.
+  logic [4:0] invalid_backlog;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       operation_hold <= 1'b0;
     end else begin
-      operation_hold <= (32'(completion_count) + 32'(completion_push) + 32'(merge_valid)) > (COMPLETION_DEPTH - 2);
+      operation_hold <= ((32'(completion_count) + 32'(completion_push) + 32'(merge_valid)) > (COMPLETION_DEPTH - 2))
+                        || (invalid_backlog >= 5'd8);
     end
   end
 
@@ -702,19 +738,21 @@ module rte_slice
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !completion_push || completion_push_ready);
 
   // Events, with invalid blocks beyond the first pulsed one per cycle later
-  logic [3:0] invalid_backlog;
-  logic [4:0] invalid_total;
+  logic [5:0] invalid_total;
   logic       invalid_pulse;
 
-  assign invalid_total = 5'(invalid_backlog) + (m2_valid ? 5'(m2_invalid_count) : 5'd0);
+  assign invalid_total = 6'(invalid_backlog) + (m2_valid ? 6'(m2_invalid_count) : 6'd0);
   assign invalid_pulse = invalid_total != '0;
+
+  // Check that the hold keeps every invalid block counted
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) invalid_total <= 6'd32);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       invalid_backlog <= '0;
       event_pulse     <= '0;
     end else begin
-      invalid_backlog <= (invalid_total > 5'd16) ? 4'd15 : 4'(invalid_total - 5'(invalid_pulse));
+      invalid_backlog <= (invalid_total > 6'd32) ? 5'd31 : 5'(invalid_total - 6'(invalid_pulse));
       event_pulse     <= (m2_valid ? m2_event : '0) | (COUNTERS'(no_record) << EVENT_NO_RECORD);
       event_pulse[EVENT_INVALID_SACK] <= invalid_pulse;
     end

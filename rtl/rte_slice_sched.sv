@@ -171,7 +171,8 @@ module rte_slice_sched
   assert property (@(posedge clk) disable iff (reset !== 1'b0) app_ready == (app_push_ready && swept));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) cfg_ready == (cfg_push_ready && swept));
 
-  // Queue heads, the port word when a queue is empty
+  // Queue heads, the port word when a queue is empty. Open and close come from the
+  // shared decoder across the die, so they issue only from the queue register.
   logic [7:0] ack_head_index;
   logic [7:0] app_head_index;
   logic [7:0] cfg_head_index;
@@ -181,10 +182,10 @@ module rte_slice_sched
 
   assign ack_head_valid = ack_stored || (ack_valid && swept);
   assign app_head_valid = app_stored || (app_valid && swept);
-  assign cfg_head_valid = cfg_stored || (cfg_valid && swept);
+  assign cfg_head_valid = cfg_stored;
   assign ack_head_index = ack_stored ? ack_queued.index : ack_op.index;
   assign app_head_index = app_stored ? app_queued.index : app_op.index;
-  assign cfg_head_index = cfg_stored ? cfg_queued.index : cfg_op.index;
+  assign cfg_head_index = cfg_queued.index;
 
   assign append_command_id = app_queued.record.command_id;
 

@@ -22,21 +22,57 @@
     "rtl/bromo_rte.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.678, "target_ns": 0.678}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bromo_rte_tb",
-    "files": ["tb/rte_ref_model.sv", "tb/bromo_rte_tb.sv"],
+    "files": [
+      "tb/rte_ref_model.sv",
+      "tb/bromo_rte_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=wrap",
+      "+test=drops",
+      "+test=ordering",
+      "+test=config",
+      "+test=stalls",
+      "+test=digests"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rte_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bromo_rte.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": 0.678},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bromo_rte.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 0.678
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

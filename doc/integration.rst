@@ -38,8 +38,9 @@ Rules for the neighbours
   The engine holds each completion until every earlier resend of its slice has left the
   East port.
 - Open a connection before its first append, and close it only after its last command
-  has completed or been abandoned. A close discards the connection's records without
-  completions.
+  has completed or been abandoned and no append of it waits at the West port. A close
+  discards the connection's records without completions. Open a connection again only
+  after the response to its close.
 - After scan shift, reset the block before functional traffic.
 
 Timing at the boundary

@@ -325,10 +325,11 @@ that has passed its fence stays passed while it waits for the South port. The ta
 controller can therefore free a command's buffer at once. A completion with no such
 resend ahead of it is not held.
 
-A close's response also waits until every append that its slice took before the close
-has been processed, so an append that was waiting for a ring slot is dropped as closed
-and never lands in the connection when it is opened again. Open a connection again only
-after the response to its close.
+A close does not wait for appends. An append of the connection that still waits for a
+ring slot when the close is processed is retried after it and dropped as closed, but an
+append that reaches the slice later is stored in whatever connection is open by then.
+Close a connection only when none of its appends can still be waiting, and open it
+again only after the response to its close.
 
 The South port carries completions, configuration responses and errors.
 

@@ -22,7 +22,8 @@ module rte_hole_search
   output logic                          result_valid,
   input  logic                          result_ready,
   output resend_t                       result,
-  output logic                          retire,
+  output logic                          searched,
+  output logic                          resent,
   output logic                          no_record,
   output logic [7:0]                    no_record_index
 );
@@ -372,13 +373,15 @@ module rte_hole_search
     end
   end
 
-  // Count the holes that end without a resend
+  // Pulse every hole that leaves compare 2, and the ones that gave a resend
   always_ff @(posedge clk) begin
     if (reset) begin
-      retire    <= 1'b0;
+      searched  <= 1'b0;
+      resent    <= 1'b0;
       no_record <= 1'b0;
     end else begin
-      retire    <= match_done && !(any_hit && !repeated);
+      searched  <= match_done;
+      resent    <= match_done && any_hit && !repeated;
       no_record <= match_done && !any_hit;
     end
   end

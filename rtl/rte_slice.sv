@@ -31,6 +31,7 @@ module rte_slice
 );
 
   localparam int COMPLETION_DEPTH = 3;
+  localparam int FENCE_POINTER_BITS = $clog2(COMPLETION_DEPTH);
   localparam int MACROS = RING_SLOTS + 3;
   localparam int SACK_LOW = RING_SLOTS;
   localparam int SACK_HIGH = RING_SLOTS + 1;
@@ -42,8 +43,15 @@ module rte_slice
     logic [RING_SLOTS-1:0]       mask;
     logic [RING_SLOTS-1:0][15:0] id;
     logic [7:0]                  index;
-    logic [7:0]                  fence;
   } completion_entry_t;
+
+  // Fence of one completion queue entry
+  typedef struct packed {
+    logic [7:0] hole_mark;
+    logic [7:0] resend_mark;
+    logic       holes_passed;
+    logic       resends_passed;
+  } fence_t;
 
   // Slice reset register
   logic reset;
@@ -510,7 +518,8 @@ module rte_slice
   logic       result_valid;
   logic       result_ready;
   resend_t    result;
-  logic       retire;
+  logic       searched;
+  logic       resent;
   logic       no_record;
   logic [7:0] no_record_index;
 
@@ -536,7 +545,8 @@ module rte_slice
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result          (result),
-    .retire          (retire),
+    .searched        (searched),
+    .resent          (resent),
     .no_record       (no_record),
     .no_record_index (no_record_index)
   );
@@ -555,10 +565,13 @@ module rte_slice
     .out_data  (resend)
   );
 
-  // Fence counters
-  logic [7:0] queued_count;
-  logic [7:0] queued_next;
-  logic [7:0] finished_count;
+  // Fence counters. At most a few dozen holes or resends are ever in flight,
+  // so the counters compare modulo their width.
+  logic [7:0] hole_entered;
+  logic [7:0] hole_entered_next;
+  logic [7:0] hole_searched;
+  logic [7:0] resend_pushed;
+  logic [7:0] resend_finished;
   logic [2:0] new_holes;
 
   always_comb begin
@@ -568,17 +581,42 @@ module rte_slice
     end
   end
 
-  assign queued_next = queued_count + (hole_valid ? 8'(new_holes) : 8'd0);
+  assign hole_entered_next = hole_entered + (hole_valid ? 8'(new_holes) : 8'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queued_count   <= '0;
-      finished_count <= '0;
+      hole_entered    <= '0;
+      hole_searched   <= '0;
+      resend_pushed   <= '0;
+      resend_finished <= '0;
     end else begin
-      queued_count   <= queued_next;
-      finished_count <= finished_count + 8'(retire) + 8'(resend_done);
+      hole_entered    <= hole_entered_next;
+      hole_searched   <= hole_searched + 8'(searched);
+      resend_pushed   <= resend_pushed + 8'(resent);
+      resend_finished <= resend_finished + 8'(resend_done);
     end
   end
+
+  // Advance a fence by the counters. Each step passes once and stays passed,
+  // because a count can run half its range further while the word waits for
+  // the South port. The resend mark is taken in the cycle in which the search
+  // has finished the entry's last hole, so that it counts resends and never
+  // lets a finished hole stand in for one.
+  function automatic fence_t fence_step(input fence_t fence, input logic [7:0] holes, input logic [7:0] pushed,
+                                        input logic [7:0] finished);
+    fence_t next;
+
+    next = fence;
+    if (!fence.holes_passed && (8'(holes - fence.hole_mark) < 8'd128)) begin
+      next.holes_passed = 1'b1;
+      next.resend_mark  = pushed;
+    end
+
+    if (next.holes_passed && (8'(finished - next.resend_mark) < 8'd128)) begin
+      next.resends_passed = 1'b1;
+    end
+    return next;
+  endfunction
 
   // Completion queue
   logic                                  completion_push;
@@ -597,7 +635,6 @@ module rte_slice
   always_comb begin
     completion_in       = '0;
     completion_in.index = m2_index;
-    completion_in.fence = queued_next;
     if (m2_respond) begin
       completion_in.response = 1'b1;
       completion_in.mask     = RING_SLOTS'(1);
@@ -628,6 +665,60 @@ module rte_slice
     .count      (completion_count)
   );
 
+  // Keep each entry's fence beside the queue, moved with the queue's own push
+  // and pop.
+  logic                                     completion_accept;
+  logic [FENCE_POINTER_BITS-1:0]            fence_write;
+  logic [FENCE_POINTER_BITS-1:0]            fence_read;
+  fence_t                                   fence_in;
+  fence_t [COMPLETION_DEPTH-1:0]            fence_entry;
+  fence_t                                   fence_oldest;
+  fence_t                                   head_fence;
+
+  assign completion_accept = completion_push && completion_push_ready;
+
+  // Start the fence of a new entry
+  always_comb begin
+    fence_in                = '0;
+    fence_in.hole_mark      = hole_entered_next;
+  end
+
+  // Advance the fence pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fence_write <= '0;
+      fence_read  <= '0;
+    end else begin
+      if (completion_accept) begin
+        fence_write <= (fence_write == FENCE_POINTER_BITS'(COMPLETION_DEPTH - 1)) ? '0 : fence_write + 1'b1;
+      end
+      if (head_load) begin
+        fence_read <= (fence_read == FENCE_POINTER_BITS'(COMPLETION_DEPTH - 1)) ? '0 : fence_read + 1'b1;
+      end
+    end
+  end
+
+  // Store or advance each waiting fence
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < COMPLETION_DEPTH; index++) begin
+      if (completion_accept && (fence_write == FENCE_POINTER_BITS'(index))) begin
+        fence_entry[index] <= fence_in;
+      end else begin
+        fence_entry[index] <= fence_step(fence_entry[index], hole_searched, resend_pushed, resend_finished);
+      end
+    end
+  end
+
+  // Read the oldest fence
+  always_comb begin
+    fence_oldest = '0;
+    for (int index = 0; index < COMPLETION_DEPTH; index++) begin
+      if (fence_read == FENCE_POINTER_BITS'(index)) begin
+        fence_oldest = fence_entry[index];
+      end
+    end
+  end
+
   // Move the oldest entry into a head register, so that the fence and the
   // slot order start from registers and not from the queue's read multiplexer
   logic head_clk;
@@ -655,12 +746,16 @@ module rte_slice
     completion_head <= queue_head;
   end
 
+  // Advance the head's fence, taking the oldest one with the entry
+  always_ff @(posedge clk) begin
+    head_fence <= fence_step(head_load ? fence_oldest : head_fence, hole_searched, resend_pushed, resend_finished);
+  end
+
   // Send the released slots of the head entry in ring order
   logic [RING_SLOTS-1:0] served;
   logic [RING_SLOTS-1:0] remaining;
   logic [RING_SLOTS-1:0] next_slot;
   logic [15:0]           next_id;
-  logic [7:0]            fence_distance;
   logic                  fence_clear;
 
   assign remaining = completion_head.mask & ~served;
@@ -673,14 +768,13 @@ module rte_slice
     end
   end
 
-  // Hold the head until the resends queued before it have left
+  // Hold the head until its fence has passed
   logic      completion_offer;
   logic      completion_taken;
   logic      port_ready;
   cpl_word_t completion_word;
 
-  assign fence_distance   = finished_count - completion_head.fence;
-  assign fence_clear      = fence_distance < 8'd128;
+  assign fence_clear      = head_fence.holes_passed && head_fence.resends_passed;
   assign completion_offer = completion_stored && fence_clear;
   assign completion_taken = completion_offer && port_ready;
   assign completion_pop   = completion_taken && (remaining == next_slot);

@@ -23,9 +23,12 @@ help:
 	@echo "make check-floorplan   the placed design against the floorplan and scan targets"
 	@echo "make fourstate         four-state check that no control output is unknown after reset"
 	@echo "make scan-shift NETLIST=...   shift a pattern through every scan chain"
+	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
+	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
 	@echo "make ci                what CI runs"
 
 include flow/flow.mk
+include scripts/checks.mk
 include tools/fourstate.mk
 include tools/scan.mk
 -include model/model.mk

@@ -4,9 +4,9 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(LAYOUT_TOOL) -version 2>/dev/null)
 
-# Run one layout script, logged under its own name
+# Run one layout script, logged under its own name or the second word
 define run_layout
-$(LAYOUT_TOOL) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(1).log; exit 1; }
+$(LAYOUT_TOOL) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(or $(2),$(1)).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(or $(2),$(1)).log; exit 1; }
 endef
 
 # Synthesize the RTL of design.json into the netlist and its stages

@@ -7,15 +7,19 @@ export FLOW_BUILD
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SETUP := flow/setup.tcl constraints/bromo_rte.sdc
+FLOW_REPORTS := flow/clock_report.tcl flow/stage_report.tcl
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth/bromo_rte.v
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/place.rpt $(FLOW_BUILD)/place.png
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final/bromo_rte.gds $(FLOW_BUILD)/reports/final_ss.rpt $(FLOW_BUILD)/reports/final_ff.rpt
 
 # Stamp each stage by the content of its inputs, so that new dates alone rerun nothing
 define content_stamp
@@ -31,6 +35,11 @@ $(eval $(call content_stamp,macros,$(FLOW_BUILD)/floorplan.odb flow/macros.tcl $
 $(eval $(call content_stamp,pins,$(FLOW_BUILD)/macros.odb flow/pins.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/pins.odb flow/pdn.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_SETUP) $(wildcard flow/scan_stitch.tcl)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_REPORTS) $(FLOW_SETUP)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_REPORTS) $(FLOW_SETUP)))
+$(eval $(call content_stamp,final,$(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,gds,$(FLOW_BUILD)/final/bromo_rte.def flow/gds.py))
+$(eval $(call content_stamp,corner,$(FLOW_BUILD)/final/bromo_rte.odb flow/corner_report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,report,$(FLOW_BUILD)/place.odb flow/report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place.odb flow/image.tcl))
 
@@ -46,6 +55,34 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.sum
 	@echo "flow: picture of the placed layout"
 	@QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/image.log; exit 1; }
+	@test -s $@
+
+# Write the final database, DEF and netlist from the routed layout
+$(FLOW_BUILD)/final/bromo_rte.odb: $(FLOW_BUILD)/stamps/final.sum
+	@mkdir -p $(@D)
+	@echo "flow: final database"
+	@rm -f $@
+	@$(call run_layout,final)
+	@test -s $@ || { echo "flow: final wrote no database"; exit 1; }
+
+$(FLOW_BUILD)/final/bromo_rte.def: $(FLOW_BUILD)/final/bromo_rte.odb
+	@test -s $@
+
+# Stream the final DEF with the kit's cell layouts
+$(FLOW_BUILD)/final/bromo_rte.gds: $(FLOW_BUILD)/stamps/gds.sum
+	@echo "flow: GDS merge"
+	@rm -f $@
+	@klayout -zz -rd in_def=$(FLOW_BUILD)/final/bromo_rte.def -rd out_gds=$@ -r flow/gds.py \
+	  > $(FLOW_BUILD)/final/gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/final/gds.log; exit 1; }
+	@grep -E "^gds:" $(FLOW_BUILD)/final/gds.log
+	@test -s $@
+
+# Time the final layout with one corner loaded, as sign-off does
+$(FLOW_BUILD)/reports/final_%.rpt: $(FLOW_BUILD)/stamps/corner.sum
+	@mkdir -p $(@D)
+	@echo "flow: final timing at $*"
+	@CORNER=$* $(call run_layout,corner_report,corner_$*)
+	@grep -E "^corner:" $(FLOW_BUILD)/corner_$*.log
 	@test -s $@
 
 .PHONY: flow-force

@@ -35,7 +35,8 @@ set macro_width [expr {[$record_master getWidth] / double($dbu)}]
 set macro_height [expr {[$record_master getHeight] / double($dbu)}]
 set state_height [expr {[[[dict get $slices 0 state] getMaster] getHeight] / double($dbu)}]
 set stripe_width [expr {6 * $macro_width + 3 * $channel}]
-set stripe_height [expr {2 * $macro_height}]
+set stack_gap 0.24
+set stripe_height [expr {2 * $macro_height + $stack_gap}]
 set used_width [expr {$ingress_channel + $slice_count * $stripe_width}]
 puts [format "macros: stripe %.3f by %.3f um, %.3f of %.3f um width used" \
   $stripe_width $stripe_height $used_width [expr {$core_right - $core_left}]]
@@ -59,19 +60,24 @@ set column_orient {A MY B R0 C MY D R0 E MY F R0}
 # middle channel for the scoreboard. Every macro edge stays on the M4 track step,
 # so the pins meet tracks.
 set track_step 0.048
+
+# Stack the upper memory of each column five M4 tracks above the lower one, because the
+# upper one's lowest pin (rd_out[0]) sits 0.048 um off its edge, and a wire into it
+# breaks M4 spacing to an abutting memory's obstruction
+set upper_y [expr {$macro_height + $stack_gap}]
 set state_offset [expr {round(($stripe_height - $state_height) / 2 / $track_step) * $track_step}]
 set slots [dict create \
   rec0 [list A 0.0] \
-  rec1 [list A $macro_height] \
+  rec1 [list A $upper_y] \
   rec2 [list B 0.0] \
-  rec3 [list B $macro_height] \
+  rec3 [list B $upper_y] \
   sack_lo [list C 0.0] \
-  sack_hi [list C $macro_height] \
+  sack_hi [list C $upper_y] \
   state [list D $state_offset] \
   rec4 [list E 0.0] \
-  rec5 [list E $macro_height] \
+  rec5 [list E $upper_y] \
   rec6 [list F 0.0] \
-  rec7 [list F $macro_height]]
+  rec7 [list F $upper_y]]
 
 # Share the height left over between the strips: two parts north for the
 # builder and arbiter, one part south for the egress and the clock trunk
@@ -82,6 +88,17 @@ puts [format "macros: south strip %.3f um, north strip %.3f um" $south_strip [ex
 # Set the stripes' base above the south strip
 set base_y [expr {round(($core_bottom + $south_strip) / $track_step) * $track_step}]
 puts [format "macros: stripes from y %.3f to %.3f um" $base_y [expr {$base_y + $stripe_height}]]
+
+# Give a halo edge that would fall within 0.03 um of a rail half a row more, because
+# the grid puts no via stack on a rail that reaches into a halo
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+proc rail_margin {edge direction} {
+  set rail [expr {$::core_bottom + round(($edge - $::core_bottom) / $::row_height) * $::row_height}]
+  if {abs($edge - $rail) >= 0.03} {
+    return $::halo
+  }
+  return [expr {$::halo + abs($rail + $direction * $::row_height / 2 - $edge)}]
+}
 
 # Place every stripe, slice 0 at the west edge, with a halo that keeps cells off the pin edges
 set margin [expr {round($halo * $dbu)}]
@@ -97,7 +114,11 @@ dict for {slice roles} $slices {
     $inst setOrient [dict get $column_orient $column]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst $margin $margin $margin $margin
+    set bottom [expr {$y / double($dbu)}]
+    set top [expr {$bottom + [[$inst getMaster] getHeight] / double($dbu)}]
+    set bottom_margin [expr {round([rail_margin [expr {$bottom - $halo}] -1] * $dbu)}]
+    set top_margin [expr {round([rail_margin [expr {$top + $halo}] 1] * $dbu)}]
+    odb::dbBox_create $inst $margin $bottom_margin $margin $top_margin
   }
   puts [format "macros: slice %d placed from x %.3f um" $slice $stripe_x]
 }

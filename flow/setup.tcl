@@ -15,9 +15,14 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
-# Read the slow, fast and typical corners
-define_corners ss ff tt
-foreach corner {ss ff tt} suffix {SS FF TT} {
+# Read the slow, fast and typical corners, or the one that CORNER names
+set corners {ss ff tt}
+if {[info exists ::env(CORNER)]} {
+  set corners $::env(CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [string toupper $corner]
   foreach flavour {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} release {211120 220122 211120 211120} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_$release.lib.gz
@@ -43,4 +48,15 @@ proc load_stage {stage} {
   read_db $::build_dir/$stage.odb
   read_sdc constraints/bromo_rte.sdc
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Read the clock arrival at a pin, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 3 $pin
+  }
+  if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
 }

@@ -1,0 +1,33 @@
+# Bromo-RTE final timing at one corner
+
+# Load only the corner that CORNER names, as sign-off does, because with several
+# corners in one session the fast corner's hold can read wrongly
+source flow/setup.tcl
+set corner $::env(CORNER)
+set ::clock_tree_built 1
+read_db $build_dir/final/$top.odb
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final/${top}_$corner.spef
+read_spef $build_dir/final/${top}_$corner.spef
+source constraints/bromo_rte.sdc
+
+# Report setup and hold
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/final_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/final_${corner}_hold.rpt
+set lines [list \
+  [format "setup_wns_ps %.1f" [sta::worst_slack -max]] \
+  [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
+  [format "hold_wns_ps %.1f" [sta::worst_slack -min]] \
+  [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]]
+set handle [open $report_dir/final_$corner.rpt w]
+foreach line $lines {
+  puts $handle $line
+  puts "corner: $corner $line"
+}
+close $handle

@@ -1,0 +1,109 @@
+# Bromo-RTE routing and fill
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_wire_rc -clock -layer M5
+
+# Route globally on M2 to M7, which stops on overflow
+with_output_to_variable route_log {
+  global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+}
+set handle [open $report_dir/route_global.log w]
+puts $handle $route_log
+close $handle
+set usage [lindex [regexp -all -inline -line {^Total.*$} $route_log] end]
+if {$usage eq ""} {
+  error "route: the global route printed no usage table"
+}
+puts "route: global route $usage"
+if {![regexp {(\d+)\s*/\s*\d+\s*/\s*\d+\s*$} $usage -> overflow] || $overflow != 0} {
+  error "route: global route overflow"
+}
+
+# Time the global routes
+estimate_parasitics -global_routing
+source constraints/bromo_rte.sdc
+puts [format "route: at global route, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+
+# Repair setup and hold on the global routes, and count the new hold cells
+global_route -start_incremental
+repair_timing -setup
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+set dbu [$block getDbUnitsPerMicron]
+set route_hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set master [$inst getMaster]
+    set route_hold_area [expr {$route_hold_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+}
+estimate_parasitics -global_routing
+puts [format "route: after repair, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f um2 of new hold cells" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] $route_hold_area]
+
+# Repair antennas where the technology has rules
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+puts "route: $antenna_layers layers with antenna rules"
+if {$antenna_layers > 0} {
+  repair_antennas
+}
+
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# Fill the rows and join every new supply pin, keeping the taps. Decap cells are left
+# out, because once the wires are in they can break spacing.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# Count the router's violations, which must be none
+set handle [open $report_dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+puts "route: $markers router violations"
+check_antennas
+
+# Save the stage, before extraction drops the router's patches
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+write_verilog $build_dir/route.v
+
+# Report the stage on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+source constraints/bromo_rte.sdc
+set handle [open $report_dir/cts.rpt]
+regexp -line {^hold_cell_area_um2 ([\d.]+)} [read $handle] -> cts_hold_area
+close $handle
+set hold_area [expr {$cts_hold_area + $route_hold_area}]
+set stage route
+source flow/clock_report.tcl
+source flow/stage_report.tcl
+set handle [open $report_dir/route.rpt a]
+puts $handle "global_route $usage"
+puts $handle "router_violations $markers"
+close $handle
+if {$markers > 0} {
+  error "route: $markers router violations"
+}

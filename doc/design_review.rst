@@ -58,8 +58,8 @@ Findings of the first review
      - serious
      - SLVT clock buffers and gates, the 130, 115 and 95 ps split with 17 ps of derate
        and 23 ps of margin, and a clock tree trial before the outline is frozen.
-     - clock tree trial record in runs/ (to come with the clock tree); clock report per
-       sink group
+     - clock tree trial record in runs/ (split held with 12 ps to spare on estimated
+       wires); clock report per sink group (routed skew at SS still 6.8 ps over)
    * - R7
      - With one-beat PDUs, sixteen outstanding fetches give 16/L fetches per cycle for a
        round trip of L cycles.
@@ -126,7 +126,9 @@ Findings of the second review
      - serious
      - Completions pass the same per-slice fence as a close; a completion with no
        earlier resend in its slice is not held.
-     - ``test=ordering`` (completion after a queued resend)
+     - ``test=ordering`` (completion after a queued resend); connection model; slice
+       unit bench for the model's counterexamples (fence counting resends, fence
+       staying passed)
    * - R15
      - An ACK that covers a PDU can be processed before that PDU's append, which then
        stores a record that no later window covers, so its completion is lost and the

@@ -75,6 +75,8 @@ TT with 5 mW for each 256x128 macro and 3 mW for each 256x64 macro.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF, a Liberty view per corner, the netlist, the
-SPEF per corner, the SDC of each mode, the pin order and the clock report per sink
-group at SS and FF into ``build/bromo_rte/handoff``.
+``make final`` writes the GDS, the final DEF and database, the netlist and the SPEF of
+each corner into ``build/bromo_rte/final``. ``make clock-report DB=...`` writes the clock
+report per sink group at SS and FF into ``build/bromo_rte/handoff``. The SDC of each mode
+is in ``constraints``, and the pin order is written by the pin stage of the flow. The LEF
+and the Liberty views of the block are not built yet.

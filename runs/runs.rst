@@ -86,3 +86,58 @@ files in this folder.
      - 
      - 62.3%
      - place_two_slices
+   * - place-2s-e
+     - 3ae0ce0 (CI clone)
+     - placement
+     - 106,067
+     - +27.6
+     - 0
+     - 
+     - 0
+     - 
+     - 62.2%
+     - ci: make ci passed
+   * - route-2s-a
+     - c8d88ff with fence edit
+     - route
+     - 
+     - +12.5
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 64.0%
+     - signoff_full1, clock_tree_trial
+   * - full-1
+     - route-2s-a
+     - sign-off
+     - 
+     - slack pass
+     - 
+     - slack pass
+     - 
+     - drc pass
+     - 
+     - signoff_full1
+   * - route-2s-b
+     - aa77a3a to 7a3229e
+     - route
+     - 106,067
+     - +9.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 
+     - clock_tree_trial
+   * - mutants-1
+     - 8614976
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 30, 17 of 20 caught

@@ -51,7 +51,8 @@
       "+test=ordering",
       "+test=config",
       "+test=stalls",
-      "+test=digests"
+      "+test=digests",
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -38,7 +38,7 @@ typical-only timing view are estimates.
 | `holes_per_cycle` | at least 1.0 | 1.0 | bench-4 |
 | `resend_bytes_per_cycle` | at least 32 | 32 | bench-4 |
 | `ack_to_resend_cycles` | at most 16 | 14 | bench-4 |
-| mutants caught | 26 of 30, 14 of 20 in control | **20 of 30 (miss)**, 17 of 20 | mutants-1 |
+| mutants caught | 26 of 30, 14 of 20 in control | **24 of 30 (miss)**, 17 of 20 | mutants-2 |
 
 ## Status
 
@@ -47,7 +47,7 @@ the full RTL at two slices, the testbench with its eight runs, the placed layout
 setup at SS, and a first routed layout with GDS. Open, each listed in
 [signoff/pending](signoff/pending):
 
-- Ten mutants survive the bench (20 of 30 caught); they need better tests.
+- Six mutants survive the bench (24 of 30 caught); two change only the free order between slices, four need better tests.
 - The routed clock tree has 66.8 ps of skew at SS against 60 ps.
 - An append that waits for a ring slot when its connection is closed and reopened can
   land in the new connection; the interface page gives the host rule that avoids it.

@@ -141,3 +141,14 @@ files in this folder.
      - 
      - 
      - 20 of 30, 17 of 20 caught
+   * - mutants-2
+     - dca17f8
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 of 30, 17 of 20 caught

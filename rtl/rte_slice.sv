@@ -60,6 +60,17 @@ module rte_slice
     reset <= reset_pin;
   end
 
+  // Arm the assertions at the first reset, because a random start state breaks them
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Scheduler
   logic                  operation_hold;
   logic                  freeze;
@@ -829,7 +840,7 @@ module rte_slice
   end
 
   // Check the issue rule against overflow
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !completion_push || completion_push_ready);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !completion_push || completion_push_ready);
 
   // Events, with invalid blocks beyond the first pulsed one per cycle later
   logic [5:0] invalid_total;
@@ -839,7 +850,7 @@ module rte_slice
   assign invalid_pulse = invalid_total != '0;
 
   // Check that the hold keeps every invalid block counted
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) invalid_total <= 6'd32);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) invalid_total <= 6'd32);
 
   always_ff @(posedge clk) begin
     if (reset) begin

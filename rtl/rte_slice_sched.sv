@@ -166,10 +166,21 @@ module rte_slice_sched
     end
   end
 
+  // Arm the assertions at the first reset, because a random start state breaks them
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the ready registers against the queues
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ack_ready == (ack_push_ready && swept));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) app_ready == (app_push_ready && swept));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) cfg_ready == (cfg_push_ready && swept));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) ack_ready == (ack_push_ready && swept));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) app_ready == (app_push_ready && swept));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) cfg_ready == (cfg_push_ready && swept));
 
   // Queue heads, the port word when a queue is empty. Open and close come from the
   // shared decoder across the die, so they issue only from the queue register.

@@ -295,7 +295,8 @@ fresh digests.
   ``ceil((handle mod 32 + length) / 32)`` beats of the 32-byte aligned host words that
   hold the PDU. The first beat has ``first`` set and ``first_byte`` equal to
   ``handle mod 32``, the last has ``last`` set, and ``byte_count`` counts the valid
-  bytes from ``first_byte``.
+  bytes from ``first_byte``. The engine counts beats and bytes from its own request,
+  so it does not read these four fields, and a beat's tag and data are all it uses.
 - A beat whose tag is not the tag of the oldest outstanding fetch is dropped and
   counted in DROP_DMA_TAG. The engine then waits for the expected beat.
 - The segment beats carry the PDU realigned, byte 0 of the PDU in byte 0 of the

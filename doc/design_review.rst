@@ -59,7 +59,8 @@ Findings of the first review
      - SLVT clock buffers and gates, the 130, 115 and 95 ps split with 17 ps of derate
        and 23 ps of margin, and a clock tree trial before the outline is frozen.
      - clock tree trial record in runs/ (split held with 12 ps to spare on estimated
-       wires); clock report per sink group (routed skew at SS still 6.8 ps over)
+       wires); clock report per sink group (routed skew 38.3 ps at SS, insertion at
+       most 340.8 ps; run record clock_skew)
    * - R7
      - With one-beat PDUs, sixteen outstanding fetches give 16/L fetches per cycle for a
        round trip of L cycles.

@@ -24,27 +24,27 @@ SACK scoreboard, a hole-to-PDU search, retirement and eleven single-port memorie
 Shared logic takes the West ports, arbitrates resends, builds them from host memory and
 merges completions onto the South port.
 
-=========================  ===========================================================
-Module                     Job
-=========================  ===========================================================
-``bromo_rte``              top, reset pin register, port registers, slice array
-``rte_ack_ingress``        West ACK port, splits ACKs from configuration words
-``rte_append_ingress``     West append port, routes each record to its slice
-``rte_cfg_decoder``        configuration registers, counters, open and close, errors
-``rte_slice``              one slice, its memories, search buffers, queues and fence
-``rte_slice_sched``        operation queues, memory slots, forwarding, interlock, sweep
-``rte_sack_scoreboard``    merge of an ACK into the stored state, holes and flags
-``rte_retire``             records covered by the cumulative ACK, ring tail, completions
-``rte_hole_search``        one hole per cycle mapped to its PDU record
-``rte_resend_arbiter``     round robin over the slices' resend queues
-``rte_resend_builder``     fetches, in-order data, realignment, digests, segment beats
-``rte_crc32c``             CRC32C of one beat with any first and last byte
-``rte_cpl_egress``         completions, errors and configuration responses to South
-``rte_sram_256x128``,      wrappers of the kit's ``fakeram_256x128`` and
-``rte_sram_256x64``        ``fakeram_256x64``
-``rte_clock_gate``         wrapper of the kit's clock gate cell
-``rte_skid``, ``rte_fifo`` register slice and flip-flop FIFO
-=========================  ===========================================================
+==========================  =============================================================
+Module                      Job
+==========================  =============================================================
+``bromo_rte``               top, reset pin register, port registers, slice array
+``rte_ack_ingress``         West ACK port, splits ACKs from configuration words
+``rte_append_ingress``      West append port, routes each record to its slice
+``rte_cfg_decoder``         configuration registers, counters, open and close, errors
+``rte_slice``               one slice, its memories, search buffers, queues and fence
+``rte_slice_sched``         operation queues, memory slots, forwarding, interlock, sweep
+``rte_sack_scoreboard``     merge of an ACK into the stored state, holes and flags
+``rte_retire``              records covered by the cumulative ACK, ring tail, completions
+``rte_hole_search``         one hole per cycle mapped to its PDU record
+``rte_resend_arbiter``      round robin over the slices' resend queues
+``rte_resend_builder``      fetches, in-order data, realignment, digests, segment beats
+``rte_crc32c``              CRC32C of one beat with any first and last byte
+``rte_cpl_egress``          completions, errors and configuration responses to South
+``rte_sram_256x128``,       wrappers of the kit's ``fakeram_256x128`` and
+``rte_sram_256x64``         ``fakeram_256x64``
+``rte_clock_gate``          wrapper of the kit's clock gate cell
+``rte_skid``, ``rte_fifo``  register slice and flip-flop FIFO
+==========================  =============================================================
 
 Memories
 --------
@@ -196,18 +196,21 @@ Floorplan
 The outline is a rectangle 1.3 times as wide as it is high, sized for 63% utilization,
 counting cells and macros over the core. The first plan, for four slices, gave a core of
 394 by 303 um with each slice three macros high. With two slices (the run record on the
-slice count gives why) the layout flow derives the core from the synthesized area, and
-``flow/floorplan.tcl`` prints the derivation.
+slice count gives why) the core was derived from the synthesis of the RTL of commit
+aa57367 (106,067 cells, 28,653 registers), and ``flow/floorplan.tcl`` holds the result
+as fixed numbers of sites and rows.
 
 =====================================  ==========================================
 Item                                   Size
 =====================================  ==========================================
 20 macros of 256x128, 16.72 x 84 um    28,090 um2
 2 macros of 256x64, 16.72 x 42 um      1,404 um2
-cells with scan flops, synthesized     18,700 um2
-the same plus 10% for repair and tree  20,570 um2
-core at 63% utilization                79,460 um2
-core, 1.3 to 1                         321.5 x 247.3 um
+cells with scan flops, synthesized     18,872 um2
+the same plus 10% for repair and tree  20,760 um2
+core at 63% utilization                79,768 um2
+core, 1.3 to 1, whole sites and rows   322.218 x 247.860 um (5,967 x 918)
+core area                              79,865 um2
+die, 2.16 um around the core           326.538 x 252.180 um, 82,346 um2
 =====================================  ==========================================
 
 The macros stand upright (R0 or MY), so that their M4 pins leave in M4's horizontal
@@ -225,7 +228,7 @@ Item                                  Width
 12 macro columns of 16.72 um          200.6 um
 6 channels of 13 um                   78.0 um
 ingress channel at the west edge      12.0 um
-total                                 290.6 um, about 29 um under the core width
+total                                 290.6 um, about 32 um under the core width
 ====================================  =========================================
 
 Two macros are 168 um high. The rest of the core height is split one part to a south
@@ -294,9 +297,13 @@ total                    380
 
 The leaf share follows from the 60 ps clock-pin slew limit at TT, which allows about
 40 flip-flops on one clock gate. Each 256x128 macro has 139 input pins that need 55 ps
-of hold at every corner, and hold buffers must stay under 7% of the cell area, so the
-macro clock pins are scheduled about 25 ps ahead of the register mean, within the
-60 ps skew. Clock gates come from ``rte_clock_gate`` on every wide register with an
+of hold at every corner, and hold buffers must stay under 7% of the cell area. The
+first plan therefore scheduled the macro clock pins about 25 ps ahead of the register
+mean. This layout departs from it: the memories stay on the clock net, where the tree
+builder balances them with the registers. On one placement the early schedule gave
+51.8 ps of skew and 456 um2 of hold cells, and the balanced tree 27.4 ps and 442 um2,
+so the lead saved no hold buffers and cost most of the skew budget. The memories now
+arrive a few picoseconds ahead of the register mean. Clock gates come from ``rte_clock_gate`` on every wide register with an
 enable, with the test enable on ``scan_en``. In ``shift`` every gate is open.
 
 Power plan

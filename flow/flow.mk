@@ -42,6 +42,7 @@ $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final/bromo_rte.def flow/gds.py))
 $(eval $(call content_stamp,corner,$(FLOW_BUILD)/final/bromo_rte.odb flow/corner_report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,report,$(FLOW_BUILD)/place.odb flow/report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place.odb flow/image.tcl))
+$(eval $(call content_stamp,handoff,$(FLOW_BUILD)/final/bromo_rte.odb $(FLOW_BUILD)/reports/final_ss.rpt flow/handoff.tcl $(FLOW_SETUP)))
 
 # Report the placed layout
 $(FLOW_BUILD)/reports/place.rpt: $(FLOW_BUILD)/stamps/report.sum
@@ -65,7 +66,7 @@ $(FLOW_BUILD)/final/bromo_rte.odb: $(FLOW_BUILD)/stamps/final.sum
 	@$(call run_layout,final)
 	@test -s $@ || { echo "flow: final wrote no database"; exit 1; }
 
-$(FLOW_BUILD)/final/bromo_rte.def: $(FLOW_BUILD)/final/bromo_rte.odb
+$(FLOW_BUILD)/final/bromo_rte.def $(FLOW_BUILD)/final/bromo_rte.v: $(FLOW_BUILD)/final/bromo_rte.odb
 	@test -s $@
 
 # Stream the final DEF with the kit's cell layouts
@@ -84,6 +85,30 @@ $(FLOW_BUILD)/reports/final_%.rpt: $(FLOW_BUILD)/stamps/corner.sum
 	@CORNER=$* $(call run_layout,corner_report,corner_$*)
 	@grep -E "^corner:" $(FLOW_BUILD)/corner_$*.log
 	@test -s $@
+
+# Write each corner's timing view in a session of its own, and the abstract with SS
+FLOW_HANDOFF_DIR := $(FLOW_BUILD)/handoff
+FLOW_HANDOFF := $(foreach corner,ss tt ff,$(FLOW_HANDOFF_DIR)/bromo_rte_$(corner).lib) \
+  $(addprefix $(FLOW_HANDOFF_DIR)/bromo_rte.,lef v def gds spef)
+
+$(FLOW_HANDOFF_DIR)/bromo_rte_%.lib: $(FLOW_BUILD)/stamps/handoff.sum
+	@mkdir -p $(@D)
+	@echo "flow: hand-off view at $*"
+	@rm -f $@
+	@CORNER=$* $(call run_layout,handoff,handoff_$*)
+	@test -s $@
+
+$(FLOW_HANDOFF_DIR)/bromo_rte.lef: $(FLOW_HANDOFF_DIR)/bromo_rte_ss.lib
+	@test -s $@
+
+# Copy the final netlist, DEF, GDS and parasitics beside the views
+$(FLOW_HANDOFF_DIR)/bromo_rte.%: $(FLOW_BUILD)/final/bromo_rte.%
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(FLOW_HANDOFF_DIR)/bromo_rte.spef: $(FLOW_BUILD)/reports/final_ss.rpt
+	@mkdir -p $(@D)
+	@cp $(FLOW_BUILD)/final/bromo_rte_ss.spef $@
 
 .PHONY: flow-force
 flow-force:

@@ -35,42 +35,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers port buffers kept"
 
-# Repair slew, capacitance and fanout with the case analysis on scan_en lifted, because
-# repair_design leaves a net under case analysis alone, and scan_en's tree reached 342 ps
-# against the pins' 320 ps at SS once routed
+# Repair slew, capacitance and fanout with the case analysis on scan_en lifted and the
+# stitch's scan_en tree free, because repair_design leaves a net under case analysis
+# alone, and the tree's trunk wires span half the die
 unset_case_analysis [get_ports scan_en]
+foreach part [scan_enable_tree] {
+  $part setDoNotTouch 0
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Upsize the scan_en buffers whose loads come within 30% of the slew limit, because
-# routed wires add about that much to the placed estimate
+# Upsize the scan_en buffers whose nets pass 120 ps in the placed estimate, because
+# the routed slew of a long net in the tree came out 75% above that estimate, then keep
+# the whole tree from later repairs
 estimate_parasitics -placement
-set scan_buffers 0
-set nets [list [[$block findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst getFirstOutput] getNet]
-      lappend next $output
-      set worst_slew 0.0
-      foreach pin [get_pins -of_objects [get_nets [$output getName]]] {
-        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-      }
-      if {$worst_slew > 220} {
-        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-        $inst setDoNotTouch 1
-        incr scan_buffers
-      }
-    }
-  }
-  set nets $next
+set scan_buffers [upsize_scan_enable_tree 120]
+set scan_slew 0.0
+foreach {inst net} [scan_enable_tree] {
+  set scan_slew [expr {max($scan_slew, [worst_net_slew $net])}]
 }
+set scan_parts [scan_enable_tree]
+foreach part $scan_parts {
+  $part setDoNotTouch 1
+}
+puts [format "place: scan_en tree of %d repeaters, %d upsized, worst slew %.1f ps" \
+  [expr {[llength $scan_parts] / 2}] $scan_buffers $scan_slew]
 set_case_analysis 0 [get_ports scan_en]
-puts "place: $scan_buffers scan_en buffers upsized"
 detailed_placement
 
 # Repair setup, which the slow corner binds, while the clock is still ideal

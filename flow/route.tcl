@@ -39,6 +39,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin 10
+
+# Upsize the scan_en buffers whose nets pass 200 ps on the global routes, with the
+# case analysis lifted, to keep a margin under the SE pins' 320 ps
+unset_case_analysis [get_ports scan_en]
+set scan_buffers [upsize_scan_enable_tree 200]
+set scan_slew 0.0
+foreach {inst net} [scan_enable_tree] {
+  set scan_slew [expr {max($scan_slew, [worst_net_slew $net])}]
+}
+puts [format "route: %d scan_en buffers upsized, worst slew %.1f ps on the global routes" $scan_buffers $scan_slew]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 set dbu [$block getDbUnitsPerMicron]

@@ -212,18 +212,22 @@ foreach chain_entry $chains {
   }
 
   # Find what drives scan_out behind its port buffers and repair inverters
+  # Stop at a net with other loads, because timing-driven placement can hang logic on a
+  # repeater behind scan_out, and moving that repeater's input would change the logic.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   set sink ""
   set driver [$old_net getFirstOutput]
-  while {$driver ne "NULL" && [scan_is_repeater [$driver getInst]]} {
+  while {$driver ne "NULL" && [scan_is_repeater [$driver getInst]]
+         && [$old_net getITermCount] + [$old_net getBTermCount] == 2} {
     set sink [[$driver getInst] findITerm A]
     set old_net [$sink getNet]
     set driver [$old_net getFirstOutput]
   }
   if {$driver ne "NULL"} {
     set driver_master [[$driver getInst] getMaster]
-    if {![string match *TIE* [$driver_master getType]] && ![string match SDFH* [$driver_master getName]]} {
+    if {![string match *TIE* [$driver_master getType]] && ![string match SDFH* [$driver_master getName]]
+        && ![scan_is_repeater [$driver getInst]]} {
       error "scan_stitch: scan_out\[$chain\] is driven by [[$driver getInst] getName], neither a tie nor a chain"
     }
   }
@@ -250,27 +254,58 @@ foreach chain_entry $chains {
   scan_remove_dead_driver $old_net
 }
 
-# Buffer scan_en as a placed tree
-# The functional constraints hold scan_en at 0 by case analysis, so repair_design
-# may never see its slew or load. A tree that placement repair has already built
-# is kept. New buffers are marked dont_touch to keep the tree through later repairs.
+# Take down the repeaters that placement hung on scan_en
+# Timing-driven placement buffers the net its own way, with inverter pairs and small
+# buffers that later repairs resize and rebuffer, and such a tree reached 342 ps of slew
+# at SE pins against their 320 ps limit once routed. The stitch therefore always builds
+# the tree below, and marks it dont_touch to keep it through later repairs.
 set leaf_fanout 16
 set trunk_fanout 6
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
-while {[$scan_enable_net getITermCount] == 1} {
-  set port_buffer [[lindex [$scan_enable_net getITerms] 0] getInst]
-  set lib_cell [lindex [get_lib_cells -quiet */[[$port_buffer getMaster] getName]] 0]
-  if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} {
-    break
+set sinks {}
+set repeaters {}
+set nets [list [list $scan_enable_net 0]]
+while {[llength $nets]} {
+  set next {}
+  foreach entry $nets {
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![scan_is_repeater $inst]} {
+        if {$parity} {
+          error "scan_stitch: [$inst getName] gets scan_en inverted"
+        }
+        lappend sinks $iterm
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      lappend next [list [[$inst getFirstOutput] getNet] [expr {($parity + [get_property $lib_cell is_inverter]) % 2}]]
+      lappend repeaters $inst
+    }
   }
-  set scan_enable_net [[$port_buffer getFirstOutput] getNet]
+  set nets $next
 }
+foreach inst $repeaters {
+  $inst setDoNotTouch 0
+  [[$inst getFirstOutput] getNet] setDoNotTouch 0
+}
+foreach inst $repeaters {
+  set output [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "scan_stitch: scan_en had [llength $repeaters] repeaters, [llength $sinks] pins"
+
+# Buffer scan_en as a placed tree
 set loads {}
-foreach iterm [$scan_enable_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+foreach iterm $sinks {
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect $scan_enable_net
   }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -327,7 +362,7 @@ foreach part $tree_parts {
 if {$tree_buffers > 0} {
   set tree_summary "$tree_loads pins through $tree_buffers new buffers in $level levels"
 } else {
-  set tree_summary "already buffered, $tree_loads loads on [$scan_enable_net getName]"
+  set tree_summary "left unbuffered, $tree_loads loads on [$scan_enable_net getName]"
 }
 puts "scan_stitch: scan_en $tree_summary"
 

@@ -50,6 +50,51 @@ proc load_stage {stage} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# List the scan_en tree's repeaters from the port down, each with its output net
+proc scan_enable_tree {} {
+  set parts {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst getFirstOutput] getNet]
+        lappend parts $inst $output
+        lappend next $output
+      }
+    }
+    set nets $next
+  }
+  return $parts
+}
+
+# Read the worst slew over the pins of a net
+proc worst_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Upsize the scan_en tree's buffers whose nets pass a slew bound, by one size
+proc upsize_scan_enable_tree {bound} {
+  set count 0
+  foreach {inst net} [scan_enable_tree] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [string match BUFx16f* $master] || [worst_net_slew $net] <= $bound} continue
+    set larger [expr {[string match BUFx12f* $master] ? "BUFx16f_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    $inst setDoNotTouch $kept
+    incr count
+  }
+  return $count
+}
+
 # Read the clock arrival at a pin, midway between early and late
 proc clock_arrival {pin scene} {
   with_output_to_variable text {

@@ -16,6 +16,14 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew capa
   > $report_dir/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.rpt
 
+# Read the worst slew on the scan_en tree with its case analysis lifted
+unset_case_analysis [get_ports scan_en]
+set scan_slew 0.0
+foreach {inst net} [scan_enable_tree] {
+  set scan_slew [expr {max($scan_slew, [worst_net_slew $net])}]
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # Count cells, their area and the SLVT share
 set cell_area 0.0
 set cell_count 0
@@ -41,7 +49,8 @@ set lines [list \
   "cells $cell_count" \
   [format "cell_area_um2 %.0f" $cell_area] \
   "slvt_cells $slvt_count" \
-  [format "slvt_pct %.2f" $slvt_share]]
+  [format "slvt_pct %.2f" $slvt_share] \
+  [format "scan_en_slew_ps %.1f" $scan_slew]]
 if {[info exists hold_area]} {
   lappend lines [format "hold_cell_area_um2 %.1f" $hold_area]
   lappend lines [format "hold_cell_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]

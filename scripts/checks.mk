@@ -14,7 +14,7 @@ SPEF_FF ?= $(SPEF_SS)
 # Read the DEF written beside a database, because the router's databases have a newer schema than OpenROAD reads
 CHECK_LAYOUT = $(patsubst %.odb,%.def,$(DB))
 
-.PHONY: clock-report check-cells
+.PHONY: clock-report check-cells scan-routed clock-routed cells-routed
 
 # Report the clock per sink group at each corner, in one session per corner and mode,
 # and fail once all four have run
@@ -41,3 +41,28 @@ check-cells:
 	@test -f $(CHECK_LAYOUT) || { echo "check-cells: no layout $(CHECK_LAYOUT)"; exit 1; }
 	@openroad -python -exit -no_init scripts/check_cells.py --def $(CHECK_LAYOUT) --max-utilization $(MAX_UTILIZATION) \
 	  | grep -E "^(check_cells:|PASS|FAIL|[0-9]+ passed)"; test $${PIPESTATUS[0]} -eq 0
+
+# Run an own check, which may miss only where signoff/pending has a row under its key
+define own_check
+@if $(MAKE) --no-print-directory $(1); then \
+  if grep -q "^$(2)[[:space:]]" signoff/pending; then echo "checks: $(1) passed, so the row $(2) in signoff/pending must go"; fi; \
+elif grep -q "^$(2)[[:space:]]" signoff/pending; then \
+  echo "checks: $(1) missed, as the row $(2) in signoff/pending says"; \
+else \
+  echo "checks: $(1) failed, and signoff/pending has no row $(2)"; exit 1; \
+fi
+endef
+
+# Judge the routed layout with the parasitics that the corner timing extracted
+ROUTED_LAYOUT := DB=$(FLOW_BUILD)/final/bromo_rte.def SPEF_SS=$(FLOW_BUILD)/final/bromo_rte_ss.spef \
+  SPEF_FF=$(FLOW_BUILD)/final/bromo_rte_ff.spef
+
+# Shift through the chains of the routed netlist
+scan-routed: $(FLOW_BUILD)/final/bromo_rte.v
+	@$(MAKE) --no-print-directory scan-shift NETLIST=$<
+
+clock-routed: $(FLOW_BUILD)/reports/final_ss.rpt $(FLOW_BUILD)/reports/final_ff.rpt
+	@$(MAKE) --no-print-directory clock-report $(ROUTED_LAYOUT)
+
+cells-routed: $(FLOW_BUILD)/final/bromo_rte.def
+	@$(MAKE) --no-print-directory check-cells $(ROUTED_LAYOUT)

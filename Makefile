@@ -10,7 +10,7 @@ BUILD := build
 MACRO_COUNT := 22
 MAX_UTILIZATION := 72
 
-.PHONY: all lint bench ci early check-floorplan signoff-function help
+.PHONY: all lint bench ci early check-floorplan signoff-function signoff handoff help
 
 all: place
 
@@ -25,12 +25,17 @@ help:
 	@echo "make scan-shift NETLIST=...   shift a pattern through every scan chain"
 	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
+	@echo "make cts|route|final   the layout flow on to the GDS and the timing at SS and FF"
+	@echo "make handoff           abstract, timing views and copies of the routed block"
+	@echo "make signoff           the own checks of the routed layout, then the whole sign-off"
+	@echo "make eqcheck-synth|eqcheck-routed   prove the synthesized or routed netlist equal to the RTL"
 	@echo "make ci                what CI runs"
 
 include flow/flow.mk
 include scripts/checks.mk
 include tools/fourstate.mk
 include tools/scan.mk
+include tools/eqcheck.mk
 -include model/model.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -45,7 +50,7 @@ bench:
 	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 signoff-function:
-	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # Judge constraints and taps on the placed layout
 early: $(FLOW_BUILD)/place.def
@@ -60,5 +65,28 @@ check-floorplan: $(FLOW_BUILD)/place.def
 scan-placed: $(FLOW_BUILD)/place.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FLOW_BUILD)/place.odb
 
-ci: lint fourstate signoff-function place early check-floorplan scan-placed
+# Run what CI runs at eight threads: the source checks, the flow to the GDS with the
+# timing at SS and FF, sign-off's early checks, the own checks of both layouts, and the
+# equivalence of the synthesized and routed netlists with the RTL
+ci: THREADS := 8
+ci: lint fourstate signoff-function place early check-floorplan scan-placed final
+	$(call own_check,scan-routed,scan_shift)
+	$(call own_check,clock-routed,clock_report)
+	$(call own_check,cells-routed,check_cells)
+	@$(MAKE) --no-print-directory eqcheck-synth
+	@$(MAKE) --no-print-directory eqcheck-routed
 	@echo "ci: passed"
+
+# Run the own checks of the routed layout, then the whole sign-off of the files that
+# signoff/bromo_rte.toml names
+signoff: final
+	$(call own_check,scan-routed,scan_shift)
+	$(call own_check,fourstate,fourstate)
+	$(call own_check,clock-routed,clock_report)
+	$(call own_check,cells-routed,check_cells)
+	@signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/full
+
+# Write the hand-off views and copies of the routed block
+handoff: $(FLOW_HANDOFF)
+	@echo "handoff: $(FLOW_HANDOFF_DIR)"
+	@ls -l $(FLOW_HANDOFF_DIR)

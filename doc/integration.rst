@@ -49,18 +49,18 @@ Timing at the boundary
 Every input enters a port register and every output leaves one, so the block asks
 only for the budgets below, counted from the mean clock arrival at its registers.
 
-=========  ===========================  ======
-Interface  Delay outside the block      Edge
-=========  ===========================  ======
-``ack_``   340 ps                       west
-``app_``   270 ps                       west
-``dreq_``  305 ps                       north
-``drsp_``  305 ps                       north
-``seg_``   270 ps                       east
-``cpl_``   370 ps                       south
-``rst_n``  370 ps                       south
-``scan_``  370 ps (func), 2.5 ns (shift) south
-=========  ===========================  ======
+=========  =============================  ======
+Interface  Delay outside the block        Edge
+=========  =============================  ======
+``ack_``   340 ps                         west
+``app_``   270 ps                         west
+``dreq_``  305 ps                         north
+``drsp_``  305 ps                         north
+``seg_``   270 ps                         east
+``cpl_``   370 ps                         south
+``rst_n``  370 ps                         south
+``scan_``  370 ps (func), 2.5 ns (shift)  south
+=========  =============================  ======
 
 Each input is driven by the equivalent of ``BUFx4_ASAP7_75t_R`` and each output drives
 5 fF.
@@ -75,8 +75,13 @@ TT with 5 mW for each 256x128 macro and 3 mW for each 256x64 macro.
 Hand-off views
 --------------
 
-``make final`` writes the GDS, the final DEF and database, the netlist and the SPEF of
-each corner into ``build/bromo_rte/final``. ``make clock-report DB=...`` writes the clock
-report per sink group at SS and FF into ``build/bromo_rte/handoff``. The SDC of each mode
-is in ``constraints``, and the pin order is written by the pin stage of the flow. The LEF
-and the Liberty views of the block are not built yet.
+``make final`` writes the GDS, the final DEF and database, the netlist and the SPEF into
+``build/bromo_rte/final``. ``make handoff`` writes the block's abstract
+(``bromo_rte.lef``), a Liberty timing view for each corner (``bromo_rte_ss.lib``,
+``bromo_rte_tt.lib``, ``bromo_rte_ff.lib``), the constraints of each mode, the clock
+report per sink group at SS and FF, and copies of the final netlist, DEF, GDS and SPEF
+into ``build/bromo_rte/handoff``. Each timing view is written with only its own corner
+loaded, from the functional constraints without their driving cells, so its arcs leave
+out the port driver, and you give your own drivers at the top. The kit has one set of
+RC rules, so one SPEF serves every corner. Paths through the memories rest on their
+typical-only timing view and are estimates.

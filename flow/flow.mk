@@ -19,7 +19,8 @@ floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/place.rpt $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
-final: $(FLOW_BUILD)/final/bromo_rte.gds $(FLOW_BUILD)/reports/final_ss.rpt $(FLOW_BUILD)/reports/final_ff.rpt
+final: $(FLOW_BUILD)/final/bromo_rte.gds $(FLOW_BUILD)/reports/final_ss.rpt $(FLOW_BUILD)/reports/final_ff.rpt \
+  $(FLOW_BUILD)/final/bromo_rte.png
 
 # Stamp each stage by the content of its inputs, so that new dates alone rerun nothing
 define content_stamp
@@ -42,6 +43,7 @@ $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final/bromo_rte.def flow/gds.py))
 $(eval $(call content_stamp,corner,$(FLOW_BUILD)/final/bromo_rte.odb flow/corner_report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,report,$(FLOW_BUILD)/place.odb flow/report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place.odb flow/image.tcl))
+$(eval $(call content_stamp,image_final,$(FLOW_BUILD)/final/bromo_rte.def flow/image.tcl))
 $(eval $(call content_stamp,handoff,$(FLOW_BUILD)/final/bromo_rte.odb $(FLOW_BUILD)/reports/final_ss.rpt flow/handoff.tcl $(FLOW_SETUP)))
 
 # Report the placed layout
@@ -56,6 +58,14 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/stamps/image.sum
 	@echo "flow: picture of the placed layout"
 	@QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/image.log; exit 1; }
+	@test -s $@
+
+# Draw the routed layout from its final DEF
+$(FLOW_BUILD)/final/bromo_rte.png: $(FLOW_BUILD)/stamps/image_final.sum
+	@echo "flow: picture of the routed layout"
+	@QT_QPA_PLATFORM=offscreen IMAGE_LAYOUT=$(FLOW_BUILD)/final/bromo_rte.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 \
+	  openroad -exit -no_init flow/image.tcl > $(FLOW_BUILD)/final/image.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/final/image.log; exit 1; }
 	@test -s $@
 
 # Write the final database, DEF and netlist from the routed layout

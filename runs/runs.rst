@@ -152,3 +152,58 @@ files in this folder.
      - 
      - 
      - 24 of 30, 17 of 20 caught
+   * - mutants-3
+     - 58a2c5d
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30, 17 of 20 caught; coverage 100% lines, 99.5% branches
+   * - mutants-4
+     - cb05a42
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30, 18 of 20 caught; coverage 100% lines, 99.5% branches; rtl_freeze
+   * - route-4
+     - RTL aa57367, flow 55ecbd6
+     - route
+     - 129,884
+     - +5.7
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 64.1%
+     - clock_skew, equiv_scan_stitch, rtl_freeze
+   * - ci-5
+     - 9d36c70 (CI clone)
+     - route
+     - 129,884
+     - +5.7
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 64.1%
+     - ci: make ci passed in 27 min 8 s; final DEF identical to route-4's
+   * - full-2
+     - route-4, ac83fc9
+     - sign-off
+     - 129,884
+     - slack pass, +17.1
+     - 0
+     - slack pass, +7.3 (FF)
+     - 
+     - drc pass
+     - 
+     - signoff_full2

@@ -8,55 +8,71 @@ peer has acknowledged the data digest of its last PDU. The block is one flat lev
 `bromo_rte`, in ASAP7 at 1.475 GHz (678 ps) at SS 0.63 V 100 C, built with
 `NUM_SLICES = 2`: 512 connections in two slices of 256, with 22 SRAM macros.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column; the run table and records are in
-[runs/](runs/runs.rst). `place-2s-d` is the placed layout of commit 34bbeb6's flow,
-`route-2s-a` the first routed layout (RTL of c8d88ff with the completion-fence change
-then under edit, flow of 7a3229e), `full-1` the whole sign-off run on `route-2s-a`, and
-`bench-4` sign-off's bench check on commit 5ef47b7. Figures that rest on the memories'
-typical-only timing view are estimates.
+Figures come from the runs named in the last column. The run table and records are in
+[runs/](runs/runs.rst). `route-4` is the routed layout of the RTL of commit aa57367 (the
+RTL freeze) built by the flow of commit 55ecbd6, `full-2` the whole sign-off run on it
+at commit ac83fc9, and `mutants-4` sign-off's mutant and coverage checks on the
+testbench of commit cb05a42. Figures that rest on the memories' typical-only timing
+view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 678 ps | placed WNS +19.6 ps; routed setup WNS +12.5 ps; sign-off slack passed in both modes | place-2s-d, route-2s-a, full-1 |
-| hold at FF | met | routed hold WNS +6.3 ps; sign-off slack passed | route-2s-a, full-1 |
-| cells | about 80,000 | 104,888 synthesized at `NUM_SLICES = 2` (213,138 at 4) | place-2s-d, synth-4s-a |
+| clock at SS 0.63 V 100 C | 678 ps | routed setup WNS +5.7 ps (flow, SS alone); sign-off slack +17.1 ps, both modes passed | route-4, full-2 |
+| hold at FF | met | routed hold WNS +6.6 ps (flow, FF alone); sign-off hold slack +7.3 ps at FF | route-4, full-2 |
+| cells | about 80,000 | 106,067 synthesized at `NUM_SLICES = 2` (213,138 at 4), 129,884 routed | rtl_freeze, synth-4s-a, route-4 |
 | connections, macros | 1,024 and 44 planned | 512 and 22 (two slices) | synth_slice_count |
-| utilization | 63% at the start | 62.3% placed, 64.0% routed | place-2s-d, route-2s-a |
-| outline | rectangle 1.3:1 | core 321.5 x 247.3 um, die 325.8 x 251.6 um (1.295:1), not frozen yet | place-2s-d |
-| static IR drop per rail | 3% | 1.36% VDD, 1.57% VSS (flow's estimate); sign-off's not measured yet | place-2s-d |
-| SLVT cells | at most 25% | 1.23% | route-2s-a |
-| clock insertion | at most 380 ps | 351 ps at SS, 232 ps at FF (own clock report) | route-2s-a |
-| clock skew with memories | within 60 ps | **66.8 ps at SS (miss)**, 40.6 ps at FF | route-2s-a |
-| hold buffers | under 7% of cell area | 4.35% | route-2s-a |
-| router DRC | 0 | 0 | route-2s-a |
-| `ack_per_cycle` | at least 1.0 | 1.0 | bench-4 |
-| `slice_ack_per_cycle` | at least 0.5 | 0.506 | bench-4 |
-| `holes_per_cycle` | at least 1.0 | 1.0 | bench-4 |
-| `resend_bytes_per_cycle` | at least 32 | 32 | bench-4 |
-| `ack_to_resend_cycles` | at most 16 | 14 | bench-4 |
-| mutants caught | 26 of 30, 14 of 20 in control | **24 of 30 (miss)**, 17 of 20 | mutants-2 |
+| utilization | 63% at the start | 62.4% placed, 64.1% routed | route-4 |
+| outline | rectangle 1.3:1 | frozen: die 326.538 x 252.180 um (82,346 um2), core 322.218 x 247.860 um (1.300:1) | rtl_freeze |
+| static IR drop per rail | 3% | 1.11% VDD, 0.97% VSS (sign-off, workload power) | full-2 |
+| SLVT cells | at most 25% | 1.26% | route-4 |
+| clock insertion | at most 380 ps | 340.8 ps at SS, 227.3 ps at FF (own clock report) | route-4 |
+| clock skew with memories | within 60 ps | 38.3 ps at SS, 28.8 ps at FF (own clock report) | route-4 |
+| hold buffers | under 7% of cell area | 4.17% (own cell check) | route-4 |
+| router DRC | 0 | 0 | route-4 |
+| scan enable slew | 320 ps at SS | 218.6 ps | route-4 |
+| `ack_per_cycle` | at least 1.0 | 1.0 | full-2 |
+| `slice_ack_per_cycle` | at least 0.5 | 0.506 | full-2 |
+| `holes_per_cycle` | at least 1.0 | 1.0 | full-2 |
+| `resend_bytes_per_cycle` | at least 32 | 32 | full-2 |
+| `ack_to_resend_cycles` | at most 16 | 14 | full-2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutants-4 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | mutants-4 |
 
 ## Status
 
-The design is **not signed off**. Closed: the specification, the two protocol models,
-the full RTL at two slices, the testbench with its eight runs, the placed layout meeting
-setup at SS, and a first routed layout with GDS. Open, each listed in
-[signoff/pending](signoff/pending):
+The whole sign-off of route-4 (run `full-2`, record
+[signoff_full2](runs/signoff_full2.rst)) had passed 21 checks when this was written, with
+none failed: lock, design, size, structure, coverage, bench, mutants, gatesim, equiv,
+rtl, crossings, placement, grid, drc, lvs, power, ir, electrical, parasitics, corners
+and slack (frozen, rebuilt and antenna were not applicable). The timing audit behind
+clocks, sdc, constrained and exceptions, and the macros, routing, goals and record
+checks, were still running, so the design is **not signed off** yet.
 
-- Six mutants survive the bench (24 of 30 caught); two change only the free order between slices, four need better tests.
-- The routed clock tree has 66.8 ps of skew at SS against 60 ps.
+The RTL is frozen at commit aa57367 (record [rtl_freeze](runs/rtl_freeze.rst)), and the
+outline above is fixed in the floorplan script. Closed: the specification, the two
+protocol models, the full RTL at two slices, the testbench with its nine runs, the
+routed layout with GDS, the clock tree within its skew and insertion limits, the scan
+chains with their shift simulation, the equivalence of the routed netlist with the RTL,
+and CI through routing. Open, each listed in [signoff/pending](signoff/pending):
+
 - An append that waits for a ring slot when its connection is closed and reopened can
   land in the new connection; the interface page gives the host rule that avoids it.
 - A lost segment among many later ones is resent every third ACK (design review R17).
-- The whole sign-off (`full-1`) ran on a layout whose RTL was one change behind, so its
-  equivalence and RTL checks and its gate-level runs do not describe this commit; its
-  record lists every class that failed.
-- The outline is not frozen, no RTL freeze is declared, coverage is not yet in CI, and
-  the hand-off views are not built by make yet.
+
+Weaknesses that no check fails on:
+
+- Four mutants survive, with the bars met. Two of the full draw (12, 14) change only the
+  round-robin order between slices, and two of the control draw change nothing that the
+  interface defines: 95 sets the merge register through reset, which only swaps the
+  two search buffers, and 101 lets an open or close issue a turn early, an order that
+  the interface leaves free. These reasons come from reading the RTL and the
+  specification, and no proof of them was run.
+- The design has two slices (512 connections, 22 macros) against the four of the first
+  plan, because four slices synthesized to 213,138 cells (record synth_slice_count).
 
 ## Using it
 
@@ -64,36 +80,47 @@ The test command, which CI runs from a clean clone (`.ci/run`):
 
     make ci
 
-It lints the RTL, runs sign-off's lock, design, bench and mutant checks, synthesizes
-and places the full design, runs sign-off's early checks on the placed DEF, and holds
-the placed design to the floorplan and scan targets. Other targets:
+It lints the RTL, runs the four-state reset check and sign-off's lock, design, bench,
+mutant and coverage checks, takes the full design through synthesis, placement, clock
+tree, routing and GDS with the timing at SS and FF, runs sign-off's early checks on the
+placed DEF, holds the placed design to the floorplan and scan targets, shifts through
+the scan chains of the placed and routed netlists, checks the routed clock tree and
+cell mix, and proves the synthesized and routed netlists equal to the RTL. It fails on
+a router DRC violation, an overflow, negative setup at SS or hold at FF, and on any
+own check that misses without a row in `signoff/pending`. Other targets:
 
 | target | what it does |
 |---|---|
 | `make lint` | lints the RTL |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make model` | the two Murphi models (outside CI; needs Debian's rumur) |
-| `make synth`, `make floorplan`, `make place` | the layout flow, one stage at a time |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, one stage at a time |
 | `make early` | sign-off's early checks on the placed DEF |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
+| `make eqcheck-synth`, `make eqcheck-routed` | the synthesized or routed netlist against the RTL |
+| `make signoff` | the own checks of the routed layout, then the whole sign-off |
+| `make handoff` | the abstract, a timing view per corner and copies of the routed block |
 
 The project needs the `signoff` command, which is the project's sign-off: only its
-SIGNOFF PASS signs the design off. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each one runs are listed in
-[tools/README.rst](tools/README.rst). The layout scripts use OpenROAD's commands,
-pictures are drawn with OpenROAD, and the ASAP7 kit is read from `$FLOW_HOME`.
+SIGNOFF PASS signs the design off. The project's own checks (four-state reset, scan
+shift, clock report per sink group, cell mix) cover only what it does not measure. The
+synthesis, layout, simulation and equivalence tools, their versions and the step each
+one runs are listed in [tools/README.rst](tools/README.rst). The layout scripts use
+OpenROAD's commands, pictures are drawn with OpenROAD, and the ASAP7 kit is read from
+`$FLOW_HOME`.
 
 ## Contents
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `tests/` | the four-state reset check and the scan shift simulation |
 | `tb/` | testbench, reference model, and the project's models of the memories and the clock gate cell |
 | `model/` | Murphi models of one connection's messages and of the slice pipeline |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts: setup, floorplan, macros, pins, power grid, scan, placement, reports |
-| `tools/` | synthesis script and the make rules that name the tools |
-| `scripts/` | the placed-design check |
+| `flow/` | layout scripts: setup, floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final, hand-off, reports |
+| `tools/` | synthesis script and the make rules that name the tools, equivalence included |
+| `scripts/` | the placed-design check, the clock report and the cell-mix check |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | the plan, the interface specification, integration notes, design review, models |
 | `runs/` | the run table, run records and the layout picture |

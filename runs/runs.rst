@@ -200,7 +200,7 @@ files in this folder.
      - route-4, ac83fc9
      - sign-off
      - 129,884
-     - slack pass, +17.1
+     - SIGNOFF PASS; slack +17.1
      - 0
      - slack pass, +7.3 (FF)
      - 

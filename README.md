@@ -28,6 +28,7 @@ view are estimates.
 | utilization | 63% at the start | 62.4% placed, 64.1% routed | route-4 |
 | outline | rectangle 1.3:1 | frozen: die 326.538 x 252.180 um (82,346 um2), core 322.218 x 247.860 um (1.300:1) | rtl_freeze |
 | static IR drop per rail | 3% | 1.11% VDD, 0.97% VSS (sign-off, workload power) | full-2 |
+| power, workload at 678 ps | none stated | 242.2 mW (sign-off) | full-2 |
 | SLVT cells | at most 25% | 1.26% | route-4 |
 | clock insertion | at most 380 ps | 340.8 ps at SS, 227.3 ps at FF (own clock report) | route-4 |
 | clock skew with memories | within 60 ps | 38.3 ps at SS, 28.8 ps at FF (own clock report) | route-4 |
@@ -44,13 +45,11 @@ view are estimates.
 
 ## Status
 
-The whole sign-off of route-4 (run `full-2`, record
-[signoff_full2](runs/signoff_full2.rst)) had passed 21 checks when this was written, with
-none failed: lock, design, size, structure, coverage, bench, mutants, gatesim, equiv,
-rtl, crossings, placement, grid, drc, lvs, power, ir, electrical, parasitics, corners
-and slack (frozen, rebuilt and antenna were not applicable). The timing audit behind
-clocks, sdc, constrained and exceptions, and the macros, routing, goals and record
-checks, were still running, so the design is **not signed off** yet.
+**SIGNOFF PASS.** The whole sign-off of route-4 (run `full-2`, record
+[signoff_full2](runs/signoff_full2.rst)) passed all 28 checks that apply, in both modes;
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge. Its main
+figures are in [runs/signoff.csv](runs/signoff.csv), which that run wrote, so that the
+next whole run compares with them.
 
 The RTL is frozen at commit aa57367 (record [rtl_freeze](runs/rtl_freeze.rst)), and the
 outline above is fixed in the floorplan script. Closed: the specification, the two

@@ -20,7 +20,7 @@ EQCHECK_LIBS = $(foreach flavour,LVT RVT SLVT, \
   $(EQCHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
   $(EQCHECK_LIB_DIR)/fakeram_256x128.lib $(EQCHECK_LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: eqcheck-synth eqcheck-routed
+.PHONY: equiv-synth equiv-routed
 
 # Prove a netlist equal to the RTL: check name, netlist, reference options, job options
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it
@@ -29,35 +29,35 @@ define eqcheck_run
 @run=$$(mkdir -p $(EQCHECK_BUILD)/$(1) && cd $(EQCHECK_BUILD)/$(1) && pwd -P); \
 rm -rf $$run/in $$run/job.yaml $$run/report.json $$run/eqcheck.log $$run/eqcheck.out; \
 mkdir -p $$run/in; \
-echo "eqcheck-$(1): reference from the RTL of design.json"; \
+echo "equiv-$(1): reference from the RTL of design.json"; \
 $(EQCHECK_REFERENCE) --top $(EQCHECK_TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) $(3) -o $$run/in/ref.v \
   --findings $$run/findings.txt $(EQCHECK_RTL) > $$run/reference.log 2>&1 \
-  || { tail -n 20 $$run/reference.log; echo "eqcheck-$(1): FAIL, no reference was written"; exit 1; }; \
+  || { tail -n 20 $$run/reference.log; echo "equiv-$(1): FAIL, no reference was written"; exit 1; }; \
 python3 tools/eqcheck_job.py --run $$run --netlist $(2) --top $(EQCHECK_TOP) --clock clk \
   $(addprefix --lib ,$(EQCHECK_LIBS)) $(4) --hints $(FLOW_BUILD)/synth/stages \
   --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) \
-  || { echo "eqcheck-$(1): FAIL, no job was written"; exit 1; }; \
-echo "eqcheck-$(1): proving $(2) against the RTL, at most $(EQCHECK_WALL) s"; \
+  || { echo "equiv-$(1): FAIL, no job was written"; exit 1; }; \
+echo "equiv-$(1): proving $(2) against the RTL, at most $(EQCHECK_WALL) s"; \
 start=$$(date +%s); \
 ( cd $$run && timeout $$(( $(EQCHECK_WALL) + 300 )) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ); \
 status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
 verdict=$$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' $$run/eqcheck.out | tail -n 1); \
 if [ $$status -eq 0 ]; then \
-  echo "eqcheck-$(1): PASS, $(2) is equivalent to the RTL ($$verdict in $$seconds s)"; \
+  echo "equiv-$(1): PASS, $(2) is equivalent to the RTL ($$verdict in $$seconds s)"; \
 else \
   grep -h -m 8 -E "Found difference|first difference:|diagnosis: suspect" $$run/eqcheck.out | cut -c 1-240; \
-  echo "eqcheck-$(1): FAIL, exit $$status ($${verdict:-no verdict}) for $(2) after $$seconds s, log in $$run/eqcheck.out"; \
+  echo "equiv-$(1): FAIL, exit $$status ($${verdict:-no verdict}) for $(2) after $$seconds s, log in $$run/eqcheck.out"; \
   exit 1; \
 fi
 endef
 
 # Prove the synthesized netlist, ports and scan enable as the RTL has them
-eqcheck-synth:
+equiv-synth:
 	$(call eqcheck_run,synth,$(FLOW_BUILD)/synth/bromo_rte.v,,)
 
 # Prove the routed netlist of the last stage in the functional mode
 # The stitched chains drive scan_out, which the RTL ties low, so the outputs are taken
 # off both designs and scan_en is held at 0.
-eqcheck-routed:
+equiv-routed:
 	$(call eqcheck_run,routed,$(FLOW_BUILD)/final/bromo_rte.v,--remove-port scan_out,--remove-port scan_out --constant scan_en=0)

@@ -28,14 +28,14 @@ help:
 	@echo "make cts|route|final   the layout flow on to the GDS and the timing at SS and FF"
 	@echo "make handoff           abstract, timing views and copies of the routed block"
 	@echo "make signoff           the own checks of the routed layout, then the whole sign-off"
-	@echo "make eqcheck-synth|eqcheck-routed   prove the synthesized or routed netlist equal to the RTL"
+	@echo "make equiv-synth|equiv-routed   prove the synthesized or routed netlist equal to the RTL"
 	@echo "make ci                what CI runs"
 
 include flow/flow.mk
 include scripts/checks.mk
 include tools/fourstate.mk
 include tools/scan.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include model/model.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -73,8 +73,8 @@ ci: lint fourstate signoff-function place early check-floorplan scan-placed fina
 	$(call own_check,scan-routed,scan_shift)
 	$(call own_check,clock-routed,clock_report)
 	$(call own_check,cells-routed,check_cells)
-	@$(MAKE) --no-print-directory eqcheck-synth
-	@$(MAKE) --no-print-directory eqcheck-routed
+	@$(MAKE) --no-print-directory equiv-synth
+	@$(MAKE) --no-print-directory equiv-routed
 	@echo "ci: passed"
 
 # Run the own checks of the routed layout, then the whole sign-off of the files that

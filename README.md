@@ -96,7 +96,7 @@ own check that misses without a row in `signoff/pending`. Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, one stage at a time |
 | `make early` | sign-off's early checks on the placed DEF |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
-| `make eqcheck-synth`, `make eqcheck-routed` | the synthesized or routed netlist against the RTL |
+| `make equiv-synth`, `make equiv-routed` | the synthesized or routed netlist against the RTL |
 | `make signoff` | the own checks of the routed layout, then the whole sign-off |
 | `make handoff` | the abstract, a timing view per corner and copies of the routed block |
 

@@ -75,7 +75,8 @@ module bromo_rte
   cpl_word_t                           rsp;
   logic [NUM_SLICES-1:0][COUNTERS-1:0] event_pulse;
   logic [NUM_SLICES-1:0][9:0]          event_connection;
-  logic [1:0]                          repeat_threshold;
+  logic [HOLDOFF_BITS-1:0]             holdoff;
+  logic [STAMP_BITS-1:0]               time_now;
 
   // Resend path
   logic [NUM_SLICES-1:0] resend_valid;
@@ -225,7 +226,8 @@ module bromo_rte
     .app_drop_connection    (app_drop_connection),
     .tag_drop_pulse         (tag_drop_pulse),
     .outstanding            (outstanding),
-    .repeat_threshold       (repeat_threshold)
+    .holdoff                (holdoff),
+    .time_now               (time_now)
   );
 
   // Slice array
@@ -252,7 +254,8 @@ module bromo_rte
       .cpl_valid        (cpl_slice_valid[s]),
       .cpl_ready        (cpl_slice_ready[s]),
       .cpl              (cpl_slice[s]),
-      .repeat_threshold (repeat_threshold),
+      .holdoff          (holdoff),
+      .time_now         (time_now),
       .event_pulse      (event_pulse[s]),
       .event_connection (event_connection[s]),
       .swept            (swept[s])

@@ -24,7 +24,8 @@ module rte_cfg_decoder
   input  logic [9:0]                            app_drop_connection,
   input  logic                                  tag_drop_pulse,
   input  logic [4:0]                            outstanding,
-  output logic [1:0]                            repeat_threshold
+  output logic [HOLDOFF_BITS-1:0]               holdoff,
+  output logic [STAMP_BITS-1:0]                 time_now
 );
 
   // Opcode up to initial sequence
@@ -137,8 +138,8 @@ module rte_cfg_decoder
         read_value = {ID_CODE, 8'(NUM_SLICES)};
         address_writable = 1'b0;
       end
-      REG_REPEAT: begin
-        read_value = {30'd0, repeat_threshold};
+      REG_HOLDOFF: begin
+        read_value = {{(32 - HOLDOFF_BITS){1'b0}}, holdoff};
       end
       REG_STATUS: begin
         read_value = {19'd0, outstanding_held, 8'd0};
@@ -220,12 +221,27 @@ module rte_cfg_decoder
     end
   end
 
-  // Write the repeat threshold
+  // Write the repeat hold-off
   always_ff @(posedge clk) begin
     if (reset) begin
-      repeat_threshold <= 2'd3;
-    end else if (send_config && (head.opcode == OP_WRITE) && (head.address == REG_REPEAT)) begin
-      repeat_threshold <= head.write_data[1:0];
+      holdoff <= HOLDOFF_RESET;
+    end else if (send_config && (head.opcode == OP_WRITE) && (head.address == REG_HOLDOFF)) begin
+      holdoff <= head.write_data[HOLDOFF_BITS-1:0];
+    end
+  end
+
+  // Count the hold-off time base
+  logic [TICK_SHIFT-1:0] tick_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tick_count <= '0;
+      time_now   <= '0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      if (tick_count == '1) begin
+        time_now <= time_now + 1'b1;
+      end
     end
   end
 

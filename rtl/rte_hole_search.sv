@@ -13,26 +13,33 @@ module rte_hole_search
   output logic                          freeze,
   output logic                          frozen,
   input  record_t [1:0][RING_SLOTS-1:0] buffer_record,
+  input  record_t [RING_SLOTS-1:0]      capture_record,
+  input  logic                          check_valid,
   input  logic                          hole_valid,
-  input  logic [SACK_BLOCKS-1:0]        hole_report,
+  input  logic [SACK_BLOCKS-1:0]        hole_found,
   input  seq_t [SACK_BLOCKS-1:0]        hole_start,
   input  logic [2:0]                    hole_tail,
   input  logic [3:0]                    hole_used,
   input  logic [7:0]                    hole_index,
+  input  logic [RING_SLOTS-1:0]         hole_resent,
+  input  logic [STAMP_BITS-1:0]         hole_stamp,
+  input  logic [HOLDOFF_BITS-1:0]       holdoff,
+  input  logic [STAMP_BITS-1:0]         time_now,
+  output logic [RING_SLOTS-1:0]         checked_resent,
+  output logic [STAMP_BITS-1:0]         checked_stamp,
   output logic                          result_valid,
   input  logic                          result_ready,
   output resend_t                       result,
-  output logic                          searched,
+  output logic [2:0]                    searched,
   output logic                          resent,
   output logic                          no_record,
   output logic [7:0]                    no_record_index
 );
 
-  // Holes, live slots and connection of one ACK
+  // Record hits of each hole and connection of one ACK
   typedef struct packed {
-    seq_t [SACK_BLOCKS-1:0] start;
-    logic [RING_SLOTS-1:0]  live;
-    logic [7:0]             index;
+    logic [SACK_BLOCKS-1:0][RING_SLOTS-1:0] hits;
+    logic [7:0]                             index;
   } hole_info_t;
 
   // Buffer control
@@ -55,7 +62,10 @@ module rte_hole_search
   logic compare_valid;
   logic compare_buffer;
   logic compare_first;
+  logic compare_early;
+  logic [SACK_BLOCKS-1:0] compare_hole;
   logic match_valid;
+  logic match_held;
   logic match_buffer;
   logic match_first;
   logic match_done;
@@ -65,20 +75,115 @@ module rte_hole_search
   assign advance    = !select_valid || result_ready;
   assign match_done = match_valid && advance;
 
-  // Find the live slots of the ACK in merge 2
-  hole_info_t             merge_info;
-  logic [SACK_BLOCKS-1:0] merge_report;
+  // Take the records of the ACK in merge 2 from its fresh buffer, or from the
+  // capture register when both buffers were held
+  record_t [RING_SLOTS-1:0] check_record;
 
-  for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_live
-    logic [2:0] position;
-
-    assign position              = 3'(slot) - hole_tail;
-    assign merge_info.live[slot] = {1'b0, position} < hole_used;
+  always_comb begin
+    for (int slot = 0; slot < RING_SLOTS; slot++) begin
+      if (fresh[0]) begin
+        check_record[slot] = buffer_record[0][slot];
+      end else if (fresh[1]) begin
+        check_record[slot] = buffer_record[1][slot];
+      end else begin
+        check_record[slot] = capture_record[slot];
+      end
+    end
   end
 
-  assign merge_info.start = hole_start;
+  // Map every hole to the live records that hold its first byte
+  hole_info_t             merge_info;
+  logic [SACK_BLOCKS-1:0] merge_report;
+  logic [RING_SLOTS-1:0]  live;
+
+  for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_check
+    logic [2:0] position;
+
+    assign position   = 3'(slot) - hole_tail;
+    assign live[slot] = {1'b0, position} < hole_used;
+
+    for (genvar hole = 0; hole < SACK_BLOCKS; hole++) begin : g_hole
+      seq_t        start;
+      logic [23:0] length;
+      logic        low_borrow;
+      logic        high_same;
+      logic        high_next;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [25:0] low_excess;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic        low_hit;
+
+      // The hole start lies in the record when its offset into the record is
+      // below the length. The low 24 bits of the offset meet the length in one
+      // three-input adder, and the high byte is tested for both borrows at once.
+      assign start      = check_record[slot].start;
+      assign length     = check_record[slot].length;
+      assign low_borrow = hole_start[hole][23:0] < start[23:0];
+      assign high_same  = hole_start[hole][31:24] == start[31:24];
+      assign high_next  = hole_start[hole][31:24] == start[31:24] + 8'd1;
+      assign low_excess = {2'b00, hole_start[hole][23:0]} - {2'b00, start[23:0]} - {2'b00, length};
+      assign low_hit    = low_borrow ? (high_next && (low_excess[25:24] == 2'b10)) : (high_same && low_excess[25]);
+
+      assign merge_info.hits[hole][slot] = live[slot] && low_hit;
+    end
+  end
+
   assign merge_info.index = hole_index;
-  assign merge_report     = hole_valid ? hole_report : '0;
+  assign merge_report     = hole_valid ? hole_found : '0;
+
+  // Register the check of every operation in merge 2, and measure its hold-off
+  logic                                   check_late;
+  logic [SACK_BLOCKS-1:0][RING_SLOTS-1:0] check_hits;
+  logic [SACK_BLOCKS-1:0]                 check_found;
+  logic [RING_SLOTS-1:0]                  check_resent;
+  logic [STAMP_BITS-1:0]                  check_stamp;
+  logic [STAMP_BITS-1:0]                  check_time;
+  logic                                   check_expired;
+  logic                                   check_clk;
+  logic [STAMP_BITS-1:0]                  elapsed;
+
+  assign elapsed = time_now - hole_stamp;
+
+  rte_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_hits    <= merge_info.hits;
+    check_found   <= merge_report;
+    check_resent  <= hole_resent & live;
+    check_stamp   <= hole_stamp;
+    check_time    <= time_now;
+    check_expired <= elapsed > STAMP_BITS'(holdoff);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_late <= 1'b0;
+    end else begin
+      check_late <= check_valid;
+    end
+  end
+
+  // Hold off each hole whose record was resent, until the hold-off has passed
+  // since the connection's last resend, and stamp the connection on any other resend
+  logic [SACK_BLOCKS-1:0][RING_SLOTS-1:0] check_first;
+  logic [SACK_BLOCKS-1:0]                 held;
+  logic [SACK_BLOCKS-1:0]                 reported;
+
+  always_comb begin
+    checked_resent = check_resent;
+    for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
+      check_first[hole] = check_hits[hole] & (~check_hits[hole] + 1'b1);
+      held[hole]        = check_found[hole] && ((check_first[hole] & check_resent) != '0) && !check_expired;
+      reported[hole]    = check_found[hole] && (check_first[hole] != '0) && !held[hole];
+      checked_resent    = checked_resent | ({RING_SLOTS{check_found[hole]}} & check_first[hole]);
+    end
+    checked_stamp = (reported != '0) ? check_time : check_stamp;
+  end
 
   // Count the holes of merge 2
   logic [2:0] merge_count;
@@ -90,16 +195,45 @@ module rte_hole_search
     end
   end
 
-  // Show a fresh buffer with the holes of merge 2
-  logic [1:0][SACK_BLOCKS-1:0] view_pending;
-  hole_info_t [1:0]            view_info;
-  logic [1:0]                  view_started;
+  // Count the held holes that the buffer of the checked ACK had not picked yet,
+  // or that its deferred register keeps
+  logic [1:0]                  fresh_late;
+  logic                        deferred_late;
+  logic [1:0][SACK_BLOCKS-1:0] dropped;
+  logic [1:0][2:0]             dropped_count;
+  logic [SACK_BLOCKS-1:0]      deferred_dropped;
+  logic [2:0]                  deferred_dropped_count;
+  logic [SACK_BLOCKS-1:0]      deferred_view;
+  logic [2:0]                  deferred_view_count;
 
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      view_pending[buffer] = fresh[buffer] ? merge_report : pending[buffer];
-      view_info[buffer]    = fresh[buffer] ? merge_info : info[buffer];
-      view_started[buffer] = started[buffer] && !fresh[buffer];
+      dropped[buffer]       = (fresh_late[buffer] && !fresh[buffer]) ? (pending[buffer] & held) : '0;
+      dropped_count[buffer] = '0;
+      for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
+        dropped_count[buffer] = dropped_count[buffer] + 3'(dropped[buffer][hole]);
+      end
+    end
+    deferred_dropped       = deferred_late ? (deferred_report & held) : '0;
+    deferred_dropped_count = '0;
+    for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
+      deferred_dropped_count = deferred_dropped_count + 3'(deferred_dropped[hole]);
+    end
+    deferred_view       = deferred_report & ~deferred_dropped;
+    deferred_view_count = deferred_count - deferred_dropped_count;
+  end
+
+  // Show a fresh buffer with the holes of merge 2, and drop held holes in the
+  // cycle after, once the check has found them
+  logic [1:0][SACK_BLOCKS-1:0] view_pending;
+  logic [1:0]                  view_started;
+  logic [1:0][2:0]             view_remaining;
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      view_pending[buffer]   = fresh[buffer] ? merge_report : (pending[buffer] & ~dropped[buffer]);
+      view_started[buffer]   = started[buffer] && !fresh[buffer];
+      view_remaining[buffer] = remaining[buffer] - dropped_count[buffer];
     end
   end
 
@@ -109,20 +243,12 @@ module rte_hole_search
   logic [SACK_BLOCKS-1:0] pick_holes;
   logic [SACK_BLOCKS-1:0] pick_hole;
   logic                   pick_valid;
-  seq_t                   pick_start;
 
   assign older       = next_buffer;
   assign pick_buffer = (view_pending[older] != '0) ? older : !older;
   assign pick_holes  = view_pending[pick_buffer];
   assign pick_valid  = advance && (pick_holes != '0);
   assign pick_hole   = pick_holes & (~pick_holes + 1'b1);
-
-  always_comb begin
-    pick_start = '0;
-    for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
-      pick_start = pick_start | ({32{pick_hole[hole]}} & view_info[pick_buffer].start[hole]);
-    end
-  end
 
   // Release a buffer once its last hole leaves compare 2
   logic [1:0]                  picked;
@@ -135,8 +261,9 @@ module rte_hole_search
       left_pending[buffer] = view_pending[buffer] & ~(picked[buffer] ? pick_hole : '0);
       releasing[buffer]    = busy[buffer]
                              && (fresh[buffer] ? (merge_report == '0)
-                                               : (match_done && (match_buffer == 1'(buffer))
-                                                  && (remaining[buffer] == 3'd1)));
+                                               : ((view_remaining[buffer] == 3'd0)
+                                                  || (match_done && (match_buffer == 1'(buffer))
+                                                      && (view_remaining[buffer] == 3'd1))));
     end
   end
 
@@ -148,7 +275,7 @@ module rte_hole_search
   assign target_free    = !busy[next_buffer] || releasing[next_buffer];
   assign normal_load    = merge_ack && target_free;
   assign freeze         = merge_ack && !target_free;
-  assign deferred_load  = frozen && !deferred_wait && target_free;
+  assign deferred_load  = frozen && !deferred_wait && target_free && (deferred_view != '0);
   assign load_buffer[0] = (normal_load || deferred_load) && !next_buffer;
   assign load_buffer[1] = (normal_load || deferred_load) && next_buffer;
 
@@ -162,7 +289,11 @@ module rte_hole_search
       remaining     <= '0;
       frozen        <= 1'b0;
       deferred_wait <= 1'b0;
+      fresh_late    <= '0;
+      deferred_late <= 1'b0;
     end else begin
+      fresh_late    <= fresh;
+      deferred_late <= deferred_wait;
       for (int buffer = 0; buffer < 2; buffer++) begin
         busy[buffer]    <= load_buffer[buffer] || (busy[buffer] && !releasing[buffer]);
         pending[buffer] <= left_pending[buffer];
@@ -170,12 +301,14 @@ module rte_hole_search
         if (fresh[buffer]) begin
           remaining[buffer] <= merge_count;
         end else if (match_done && (match_buffer == 1'(buffer))) begin
-          remaining[buffer] <= remaining[buffer] - 3'd1;
+          remaining[buffer] <= view_remaining[buffer] - 3'd1;
+        end else begin
+          remaining[buffer] <= view_remaining[buffer];
         end
         if (deferred_load && (next_buffer == 1'(buffer))) begin
-          pending[buffer]   <= deferred_report;
+          pending[buffer]   <= deferred_view;
           started[buffer]   <= 1'b0;
-          remaining[buffer] <= deferred_count;
+          remaining[buffer] <= deferred_view_count;
         end
       end
       fresh         <= normal_load ? load_buffer : 2'b00;
@@ -186,6 +319,8 @@ module rte_hole_search
       if (freeze) begin
         frozen <= 1'b1;
       end else if (deferred_wait && (merge_report == '0)) begin
+        frozen <= 1'b0;
+      end else if (deferred_late && (deferred_view == '0)) begin
         frozen <= 1'b0;
       end else if (deferred_load) begin
         frozen <= 1'b0;
@@ -198,15 +333,21 @@ module rte_hole_search
 
   rte_clock_gate u_deferred_gate (
     .clk         (clk),
-    .enable      (deferred_wait),
+    .enable      (deferred_wait || deferred_late),
     .test_enable (scan_en),
     .gated_clk   (deferred_clk)
   );
 
+  // Drop the deferred ACK's held holes in the cycle after, once the check has found them
   always_ff @(posedge deferred_clk) begin
-    deferred_report <= merge_report;
-    deferred_count  <= merge_count;
-    deferred_info   <= merge_info;
+    if (deferred_wait) begin
+      deferred_report <= merge_report;
+      deferred_count  <= merge_count;
+      deferred_info   <= merge_info;
+    end else begin
+      deferred_report <= deferred_view;
+      deferred_count  <= deferred_view_count;
+    end
   end
 
   // Keep the holes of each buffer
@@ -246,35 +387,53 @@ module rte_hole_search
     if (advance) begin
       compare_buffer <= pick_buffer;
       compare_first  <= !view_started[pick_buffer];
+      compare_early  <= fresh[pick_buffer];
+      compare_hole   <= pick_hole;
       match_buffer   <= compare_buffer;
       match_first    <= compare_first;
     end
   end
 
-  // Compare each record beside its macro
+  // A hole picked in its buffer's fresh cycle is picked before the check has
+  // found whether it is held, so its held bit is taken in the cycle after and
+  // kept through stalls
+  logic compare_held;
+  logic compare_held_now;
+
+  assign compare_held_now = (compare_early && check_late) ? ((compare_hole & held) != '0) : compare_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_held <= 1'b0;
+      match_held   <= 1'b0;
+    end else if (advance) begin
+      compare_held <= 1'b0;
+      match_held   <= compare_held_now;
+    end else begin
+      compare_held <= compare_held_now;
+    end
+  end
+
+  // Take the picked hole's record hits
+  logic [RING_SLOTS-1:0] compare_hits;
+
+  always_comb begin
+    compare_hits = '0;
+    for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
+      compare_hits = compare_hits | ({RING_SLOTS{compare_hole[hole]}} & info[compare_buffer].hits[hole]);
+    end
+  end
+
+  // Keep the picked buffer beside each record's channel
   logic [RING_SLOTS-1:0]    hit;
   record_t [RING_SLOTS-1:0] match_record;
 
   for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_slot
-    logic        slot_clk;
-    logic [3:0]  slot_compare_buffer;
-    logic [3:0]  slot_match_buffer;
-    seq_t        slot_hole_start;
-    seq_t        record_start;
-    logic [23:0] record_length;
-    logic        record_live;
-    logic        low_borrow;
-    logic        high_same;
-    logic        high_next;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [25:0] low_excess;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic        low_hit;
-    logic        slot_hit;
-    logic        match_hit;
+    logic       slot_clk;
+    logic [3:0] slot_compare_buffer;
+    logic [3:0] slot_match_buffer;
+    logic       match_hit;
 
-    // Copy the hole start and the picked buffer's record fields into each slot
-    // at the pick, so that compare 1 starts from registers beside its macro
     rte_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (advance),
@@ -284,41 +443,14 @@ module rte_hole_search
 
     always_ff @(posedge slot_clk) begin
       slot_compare_buffer <= {4{pick_buffer}};
-      slot_hole_start     <= pick_start;
-      record_start        <= buffer_record[pick_buffer][slot].start;
-      record_length       <= buffer_record[pick_buffer][slot].length;
-      record_live         <= view_info[pick_buffer].live[slot];
-    end
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        slot_match_buffer <= slot_compare_buffer;
-      end
+      slot_match_buffer   <= slot_compare_buffer;
+      match_hit           <= compare_hits[slot];
     end
 
     for (genvar part = 0; part < 4; part++) begin : g_part
       assign match_record[slot][32*part +: 32] = buffer_record[slot_match_buffer[part]][slot][32*part +: 32];
     end
 
-    // Compare 1: the hole start lies in the record when its offset into the
-    // record is below the length. The low 24 bits of the offset meet the
-    // length in one three-input adder. With a borrow out of the low bits the
-    // offset is 2^24 more than hole - start - length shows.
-    // The high byte is tested for both borrows at once.
-    assign low_borrow = slot_hole_start[23:0] < record_start[23:0];
-    assign high_same  = slot_hole_start[31:24] == record_start[31:24];
-    assign high_next  = slot_hole_start[31:24] == record_start[31:24] + 8'd1;
-    assign low_excess = {2'b00, slot_hole_start[23:0]} - {2'b00, record_start[23:0]} - {2'b00, record_length};
-    assign low_hit    = low_borrow ? (high_next && (low_excess[25:24] == 2'b10)) : (high_same && low_excess[25]);
-    assign slot_hit   = record_live && low_hit;
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        match_hit <= slot_hit;
-      end
-    end
-
-    // Compare 2 takes the registered hit
     assign hit[slot] = match_hit;
   end
 
@@ -360,7 +492,7 @@ module rte_hole_search
     if (reset) begin
       select_valid <= 1'b0;
     end else if (advance) begin
-      select_valid <= match_valid && any_hit && !repeated;
+      select_valid <= match_valid && any_hit && !repeated && !match_held;
     end
   end
 
@@ -373,15 +505,16 @@ module rte_hole_search
     end
   end
 
-  // Pulse every hole that leaves compare 2, and the ones that gave a resend
+  // Count every hole that leaves compare 2 or is dropped as held, and pulse
+  // the ones that gave a resend
   always_ff @(posedge clk) begin
     if (reset) begin
-      searched  <= 1'b0;
+      searched  <= '0;
       resent    <= 1'b0;
       no_record <= 1'b0;
     end else begin
-      searched  <= match_done;
-      resent    <= match_done && any_hit && !repeated;
+      searched  <= 3'(match_done) + dropped_count[0] + dropped_count[1] + deferred_dropped_count;
+      resent    <= match_done && any_hit && !repeated && !match_held;
       no_record <= match_done && !any_hit;
     end
   end

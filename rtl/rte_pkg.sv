@@ -18,6 +18,12 @@ package rte_pkg;
   localparam int CPL_BITS = 64;
   localparam int SCAN_CHAINS = 32;
 
+  // Repeat hold-off, in ticks of 256 cycles counted modulo 2^13
+  localparam int TICK_SHIFT = 8;
+  localparam int STAMP_BITS = 13;
+  localparam int HOLDOFF_BITS = 10;
+  localparam logic [HOLDOFF_BITS-1:0] HOLDOFF_RESET = 10'd244;
+
   // Word kinds on the ACK port
   localparam logic KIND_ACK = 1'b0;
   localparam logic KIND_CONFIG = 1'b1;
@@ -41,7 +47,7 @@ package rte_pkg;
 
   // Register addresses
   localparam logic [7:0] REG_ID = 8'h00;
-  localparam logic [7:0] REG_REPEAT = 8'h01;
+  localparam logic [7:0] REG_HOLDOFF = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_DROP_CONNECTION = 8'h10;
   localparam logic [7:0] REG_DROP_CLOSED_ACK = 8'h11;
@@ -176,17 +182,11 @@ package rte_pkg;
     logic [7:0] index;
   } slice_config_t;
 
-  // Reported flag and repeat count of one hole
-  typedef struct packed {
-    logic reported;
-    logic [1:0] count;
-  } hole_state_t;
-
   // Connection state word, all zero is closed and empty
   typedef struct packed {
-    logic [8:0] reserved;
+    logic [STAMP_BITS-1:0] stamp;
+    logic [RING_SLOTS-1:0] resent;
     logic [2:0] block_count;
-    hole_state_t [SACK_BLOCKS-1:0] hole;
     logic open;
     logic [3:0] used;
     logic [2:0] tail;

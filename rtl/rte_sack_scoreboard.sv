@@ -6,7 +6,6 @@ module rte_sack_scoreboard
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
-  input  logic [1:0]           repeat_threshold,
   input  logic                 capture_load,
   input  logic                 m1_valid,
   input  logic [1:0]           m1_kind,
@@ -18,6 +17,8 @@ module rte_sack_scoreboard
   input  seq_t                 m1_initial,
   input  logic [7:0]           m1_tag,
   input  logic                 m1_forward,
+  input  logic                 m1_forwarded,
+  input  logic [RING_SLOTS+STAMP_BITS-1:0] holdoff_forward,
   input  state_word_t          m1_state_read,
   input  logic [255:0]         m1_sack_read,
   input  logic [255:0]         m1_sack_copy,
@@ -36,7 +37,7 @@ module rte_sack_scoreboard
   output logic [2:0]           m2_slot,
   output record_t              m2_record,
   output logic                 m2_append_wait,
-  output logic [3:0]           m2_hole_report,
+  output logic [3:0]           m2_hole_found,
   output seq_t [3:0]           m2_hole_start,
   output logic [7:0]           m2_release,
   output logic                 m2_append_release,
@@ -54,8 +55,7 @@ module rte_sack_scoreboard
   localparam int RECEIVED_PAIRS = STORED_PAIRS;
   localparam int RECEIVED_REACHES = SACK_BLOCKS * (SACK_BLOCKS - 1);
 
-  // State word bits below the reserved field, which is never registered
-  localparam int STATE_BITS = $bits(state_word_t) - $bits(m2_state.reserved);
+  localparam int STATE_BITS = $bits(state_word_t);
 
   /* verilator lint_off UNUSEDSIGNAL */
 
@@ -296,7 +296,6 @@ module rte_sack_scoreboard
   logic                   first_on_ack;
   logic [PAIRS-1:0]       left_order;
   logic [PAIRS-1:0]       after_pair;
-  logic [SACK_BLOCKS-1:0] start_reach;
   matrix_t                edge_reaches;
   matrix_t                right_after;
 
@@ -351,36 +350,7 @@ module rte_sack_scoreboard
     end
   end
 
-  assign start_reach[0] = 1'b0;
-
-  for (genvar hole = 1; hole < SACK_BLOCKS; hole++) begin : g_start_reach
-    assign start_reach[hole] = not_after(received_ack, right_edge[hole-1]);
-  end
-
   assign right_after = expand(after_pair, 1'b0);
-
-  // Decide the repeats of stored holes apart from the received blocks
-  logic [SACK_BLOCKS-1:0]      hole_steady;
-  logic [SACK_BLOCKS-1:0][1:0] kept_count;
-
-  for (genvar hole = 0; hole < SACK_BLOCKS; hole++) begin : g_hole_count
-    logic       existed;
-    logic       due;
-    logic [2:0] count;
-
-    if (hole == 0) begin : g_first
-      assign existed = state.block_count != 3'd0;
-    end else begin : g_other
-      assign existed = state.block_count > 3'(hole);
-    end
-
-    // Count the ACK and decide on a repeat
-    assign count = {1'b0, state.hole[hole].count} + 3'd1;
-    assign due   = (repeat_threshold != 2'd0) && (count >= {1'b0, repeat_threshold});
-
-    assign hole_steady[hole] = existed && state.hole[hole].reported && !due;
-    assign kept_count[hole]  = count[2] ? 2'd3 : count[1:0];
-  end
 
   // Finish merge 1 for both orders of the two ACKs and select at the merge
   // register, because the order of the ACKs is the slowest compare and
@@ -390,7 +360,6 @@ module rte_sack_scoreboard
     logic [INTERVALS-1:0]   union_start;
     logic [INTERVALS-1:0]   union_end;
     logic [PAIRS-1:0]       first_pair;
-    logic [SACK_BLOCKS-1:0] hole_kept;
   } order_t;
 
   order_t [1:0] order;
@@ -406,7 +375,6 @@ module rte_sack_scoreboard
     logic [SACK_BLOCKS-1:0] right_by_stored;
     logic [INTERVALS-1:0]   left_by_received;
     logic [INTERVALS-1:0]   right_by_received;
-    logic [SACK_BLOCKS-1:0] hole_kept;
     logic [INTERVALS-1:0]   union_start;
     logic [INTERVALS-1:0]   union_end;
 
@@ -488,30 +456,6 @@ module rte_sack_scoreboard
       end
     end
 
-    // Find stored holes that the received blocks leave unchanged
-    for (genvar hole = 0; hole < SACK_BLOCKS; hole++) begin : g_old_hole
-      logic touched;
-      logic start_held;
-
-      always_comb begin
-        touched = 1'b0;
-        for (int block = 0; block < SACK_BLOCKS; block++) begin
-          if (hole == 0) begin
-            touched = touched || (interval[SACK_BLOCKS+block]
-                                  && !left_first[hole][SACK_BLOCKS+block]);
-          end else begin
-            touched = touched || (interval[SACK_BLOCKS+block]
-                                  && !left_first[hole][SACK_BLOCKS+block]
-                                  && !right_after[hole-1][SACK_BLOCKS+block]);
-          end
-        end
-      end
-
-      // A block 0 that starts on the cumulative ACK leaves no hole 0 to keep
-      assign start_held      = (later == 0) || start_reach[hole];
-      assign hole_kept[hole] = hole_steady[hole] && start_held && !touched;
-    end
-
     // Keep the intervals whose edges no other interval covers, so that the union
     // starts and ends leave merge 1 finished and merge 2 ranks them at once
     assign union_start = interval & ~left_by_received & ~{left_by_stored, {SACK_BLOCKS{1'b0}}};
@@ -521,8 +465,7 @@ module rte_sack_scoreboard
       low_left:    low_left,
       union_start: union_start,
       union_end:   union_end,
-      first_pair:  first_pair,
-      hole_kept:   hole_kept
+      first_pair:  first_pair
     };
   end
 
@@ -645,8 +588,7 @@ module rte_sack_scoreboard
   logic [INTERVALS-1:0]            mid_low_left;
   logic [PAIRS-1:0]                mid_first_pair;
   logic [PAIRS-1:0]                mid_after_pair;
-  logic [SACK_BLOCKS-1:0]          mid_hole_kept;
-  logic [SACK_BLOCKS-1:0][1:0]     mid_kept_count;
+  logic                            mid_forwarded;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -676,8 +618,7 @@ module rte_sack_scoreboard
     mid_union_start    <= kept_start;
     mid_union_end      <= kept_end;
     mid_low_left       <= chosen.low_left;
-    mid_hole_kept      <= chosen.hole_kept;
-    mid_kept_count     <= kept_count;
+    mid_forwarded      <= m1_forwarded;
     mid_first_pair     <= chosen.first_pair;
     mid_after_pair     <= after_pair;
   end
@@ -739,29 +680,17 @@ module rte_sack_scoreboard
     block_total = (start_total > 4'(SACK_BLOCKS)) ? 3'(SACK_BLOCKS) : start_total[2:0];
   end
 
-  // Form the holes with their flags and counts
+  // Form the holes
   logic [SACK_BLOCKS-1:0] hole_exists;
-  logic [SACK_BLOCKS-1:0] hole_report;
-  hole_state_t [SACK_BLOCKS-1:0] new_holes;
+  logic [SACK_BLOCKS-1:0] hole_found;
 
   always_comb begin
     for (int j = 0; j < SACK_BLOCKS; j++) begin
-      logic       kept;
-      logic [1:0] count;
-
       hole_exists[j] = 1'b0;
-      kept           = 1'b0;
-      count          = '0;
       for (int k = 0; k < INTERVALS; k++) begin
         hole_exists[j] = hole_exists[j] || (pick_start[j][k] && !(j == 0 && mid_low_left[k]));
       end
-      for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
-        kept  = kept || (pick_start[j][hole] && mid_hole_kept[hole]);
-        count = count | ({2{pick_start[j][hole] && mid_hole_kept[hole]}} & mid_kept_count[hole]);
-      end
-      hole_report[j]        = mid_update && hole_exists[j] && !kept;
-      new_holes[j].reported = hole_exists[j];
-      new_holes[j].count    = count;
+      hole_found[j] = mid_update && hole_exists[j];
     end
   end
 
@@ -776,7 +705,12 @@ module rte_sack_scoreboard
     next_state.used = next_used + {3'b000, mid_append_store};
     if (mid_update) begin
       next_state.block_count = block_total;
-      next_state.hole        = new_holes;
+    end
+
+    // Take the hold-off of the operation one turn older, which its capture missed
+    // because the hold-off check runs after merge 2
+    if (mid_forwarded && !mid_respond) begin
+      {next_state.resent, next_state.stamp} = holdoff_forward;
     end
   end
 
@@ -799,10 +733,10 @@ module rte_sack_scoreboard
     m2_sack    <= new_blocks;
   end
 
-  assign m2_state = {($bits(state_word_t) - STATE_BITS)'(0), state_bits};
+  assign m2_state = state_bits;
 
   // Offer the next state before its register, for forwarding into the read registers
-  assign m2_next_state = {($bits(state_word_t) - STATE_BITS)'(0), next_state[STATE_BITS-1:0]};
+  assign m2_next_state = next_state;
   assign m2_next_sack = new_blocks;
 
   always_ff @(posedge clk) begin
@@ -812,7 +746,7 @@ module rte_sack_scoreboard
       m2_write_sack        <= 1'b0;
       m2_write_record      <= 1'b0;
       m2_append_wait       <= 1'b0;
-      m2_hole_report       <= '0;
+      m2_hole_found        <= '0;
       m2_release           <= '0;
       m2_append_release    <= 1'b0;
       m2_respond           <= 1'b0;
@@ -827,7 +761,7 @@ module rte_sack_scoreboard
       m2_write_sack        <= mid_valid && mid_update;
       m2_write_record      <= mid_valid && mid_append_store;
       m2_append_wait       <= mid_valid && mid_append_full;
-      m2_hole_report       <= {SACK_BLOCKS{mid_valid}} & hole_report;
+      m2_hole_found        <= {SACK_BLOCKS{mid_valid}} & hole_found;
       m2_release           <= {RING_SLOTS{mid_valid && mid_update}} & release_slots;
       m2_append_release    <= mid_valid && mid_append_release;
       m2_respond           <= mid_valid && mid_respond;

@@ -24,7 +24,8 @@ module rte_slice
   output logic                cpl_valid,
   input  logic                cpl_ready,
   output cpl_word_t           cpl,
-  input  logic [1:0]          repeat_threshold,
+  input  logic [HOLDOFF_BITS-1:0] holdoff,
+  input  logic [STAMP_BITS-1:0] time_now,
   output logic [COUNTERS-1:0] event_pulse,
   output logic [9:0]          event_connection,
   output logic                swept
@@ -109,7 +110,7 @@ module rte_slice
   logic [2:0]                  m2_slot;
   record_t                     m2_record;
   logic                        m2_append_wait;
-  logic [SACK_BLOCKS-1:0]      m2_hole_report;
+  logic [SACK_BLOCKS-1:0]      m2_hole_found;
   seq_t [SACK_BLOCKS-1:0]      m2_hole_start;
   logic [RING_SLOTS-1:0]       m2_release;
   logic                        m2_append_release;
@@ -168,13 +169,18 @@ module rte_slice
     .append_command_id (append_command_id)
   );
 
-  // Write-back data, zero during the sweep
-  logic         state_write_clk;
-  logic         sack_write_clk;
-  logic         record_write_clk;
-  state_word_t  state_write_data;
-  logic [255:0] sack_write_data;
-  record_t      record_write_data;
+  // Write-back data, zero during the sweep. The hold-off fields come straight
+  // from the hold-off check, which finishes in the write-back cycle.
+  logic                  state_write_clk;
+  logic                  sack_write_clk;
+  logic                  record_write_clk;
+  state_word_t           state_write_base;
+  logic                  state_write_checked;
+  state_word_t           state_write_data;
+  logic [255:0]          sack_write_data;
+  record_t               record_write_data;
+  logic [RING_SLOTS-1:0] checked_resent;
+  logic [STAMP_BITS-1:0] checked_stamp;
 
   rte_clock_gate u_state_write_gate (
     .clk         (clk),
@@ -198,7 +204,19 @@ module rte_slice
   );
 
   always_ff @(posedge state_write_clk) begin
-    state_write_data <= sweeping ? '0 : m2_state;
+    state_write_base    <= sweeping ? '0 : m2_state;
+    state_write_checked <= !sweeping;
+  end
+
+  always_comb begin
+    state_write_data = state_write_base;
+    if (state_write_checked) begin
+      state_write_data.resent = checked_resent;
+      state_write_data.stamp  = checked_stamp;
+    end else begin
+      state_write_data.resent = '0;
+      state_write_data.stamp  = '0;
+    end
   end
 
   always_ff @(posedge sack_write_clk) begin
@@ -434,7 +452,6 @@ module rte_slice
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
-    .repeat_threshold  (repeat_threshold),
     .capture_load      (capture_record),
     .m1_valid          (m1_valid),
     .m1_kind           (m1_kind),
@@ -444,6 +461,8 @@ module rte_slice
     .m1_initial        (m1_initial),
     .m1_tag            (m1_tag),
     .m1_forward        (1'b0),
+    .m1_forwarded      (capture_forward),
+    .holdoff_forward   ({checked_resent, checked_stamp}),
     .m1_state_read     (state_capture),
     .m1_sack_read      ({sack_high_capture, sack_low_capture}),
     .m1_sack_copy      ({sack_high_copy, sack_low_copy}),
@@ -462,7 +481,7 @@ module rte_slice
     .m2_slot           (m2_slot),
     .m2_record         (m2_record),
     .m2_append_wait    (m2_append_wait),
-    .m2_hole_report    (m2_hole_report),
+    .m2_hole_found     (m2_hole_found),
     .m2_hole_start     (m2_hole_start),
     .m2_release        (m2_release),
     .m2_append_release (m2_append_release),
@@ -529,7 +548,7 @@ module rte_slice
   logic       result_valid;
   logic       result_ready;
   resend_t    result;
-  logic       searched;
+  logic [2:0] searched;
   logic       resent;
   logic       no_record;
   logic [7:0] no_record_index;
@@ -547,12 +566,20 @@ module rte_slice
     .freeze          (freeze),
     .frozen          (frozen),
     .buffer_record   (buffer_record),
+    .capture_record  (record_capture),
+    .check_valid     (m2_valid),
     .hole_valid      (hole_valid),
-    .hole_report     (m2_hole_report),
+    .hole_found      (m2_hole_found),
     .hole_start      (m2_hole_start),
     .hole_tail       (m2_state.tail),
     .hole_used       (m2_state.used),
     .hole_index      (m2_index),
+    .hole_resent     (m2_state.resent),
+    .hole_stamp      (m2_state.stamp),
+    .holdoff         (holdoff),
+    .time_now        (time_now),
+    .checked_resent  (checked_resent),
+    .checked_stamp   (checked_stamp),
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result          (result),
@@ -588,7 +615,7 @@ module rte_slice
   always_comb begin
     new_holes = '0;
     for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
-      new_holes = new_holes + 3'(m2_hole_report[hole]);
+      new_holes = new_holes + 3'(m2_hole_found[hole]);
     end
   end
 

@@ -61,7 +61,7 @@ module rte_append_ingress
 
   // Mark the record valid
   always_comb begin
-    slice_op = '{record: record, index: index};
+    slice_op = '{stale: 1'b0, record: record, index: index};
     slice_op.record.valid = 1'b1;
   end
 

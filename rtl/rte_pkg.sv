@@ -164,6 +164,7 @@ package rte_pkg;
 
   // Slice append operation
   typedef struct packed {
+    logic stale;
     record_t record;
     logic [7:0] index;
   } slice_append_t;

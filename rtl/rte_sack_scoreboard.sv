@@ -15,6 +15,7 @@ module rte_sack_scoreboard
   input  slice_ack_t           m1_ack,
   /* verilator lint_on UNUSEDSIGNAL */
   input  record_t              m1_record,
+  input  logic                 m1_stale,
   input  seq_t                 m1_initial,
   input  logic [7:0]           m1_tag,
   input  logic                 m1_forward,
@@ -558,10 +559,10 @@ module rte_sack_scoreboard
   end
 
   assign record_blocks  = stored_record;
-  assign append_closed  = is_append && !state.open;
-  assign append_covered = is_append && state.open && record_covered;
-  assign append_full    = is_append && state.open && !record_covered && state.used[3];
-  assign append_store   = is_append && state.open && !record_covered && !state.used[3];
+  assign append_closed  = is_append && (!state.open || m1_stale);
+  assign append_covered = is_append && state.open && !m1_stale && record_covered;
+  assign append_full    = is_append && state.open && !m1_stale && !record_covered && state.used[3];
+  assign append_store   = is_append && state.open && !m1_stale && !record_covered && !state.used[3];
 
   // Build the state word apart from what merge 2 adds
   /* verilator lint_off UNUSEDSIGNAL */

@@ -118,6 +118,7 @@ module rte_slice
   logic [2:0]                  m2_invalid_count;
   state_word_t                 m2_next_state;
   logic [255:0]                m2_next_sack;
+  logic                        m1_stale;
 
   rte_slice_sched #(
     .MACROS (MACROS)
@@ -160,6 +161,7 @@ module rte_slice
     .m1_index          (m1_index),
     .m1_ack            (m1_ack),
     .m1_record         (m1_record),
+    .m1_stale          (m1_stale),
     .m1_initial        (m1_initial),
     .m1_tag            (m1_tag),
     .capture_forward   (capture_forward),
@@ -441,6 +443,7 @@ module rte_slice
     .m1_index          (m1_index),
     .m1_ack            (m1_ack),
     .m1_record         (m1_record),
+    .m1_stale          (m1_stale),
     .m1_initial        (m1_initial),
     .m1_tag            (m1_tag),
     .m1_forward        (1'b0),

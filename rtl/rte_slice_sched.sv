@@ -43,6 +43,7 @@ module rte_slice_sched
   output logic [7:0]            m1_index,
   output slice_ack_t            m1_ack,
   output record_t               m1_record,
+  output logic                  m1_stale,
   output seq_t                  m1_initial,
   output logic [7:0]            m1_tag,
   output logic                  capture_forward,
@@ -468,12 +469,12 @@ module rte_slice_sched
   assign payload = {payload_high, payload_low};
 
   // Drive merge 1 once per turn
-  record_t       payload_record;
   /* verilator lint_off UNUSEDSIGNAL */
+  slice_append_t payload_append;
   slice_config_t payload_config;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign payload_record = payload[APPEND_WIDTH-1:8];
+  assign payload_append = payload[APPEND_WIDTH-1:0];
   assign payload_config = payload[CONFIG_WIDTH-1:0];
 
   assign m1_valid   = operation_valid && phase;
@@ -481,7 +482,8 @@ module rte_slice_sched
   assign m1_index   = operation_index;
   assign capture_forward = operation_forward;
   assign m1_ack     = payload;
-  assign m1_record  = payload_record;
+  assign m1_record  = payload_append.record;
+  assign m1_stale   = payload_append.stale;
   assign m1_initial = payload_config.initial_sequence;
   assign m1_tag     = payload_config.tag;
 

@@ -304,6 +304,41 @@ module rte_slice_sched
     endcase
   end
 
+  // Mark the appends of the index of an issued open or close, in both queue
+  // entries and in the word pushed this cycle. The queue is a plain rte_skid,
+  // so the marks taken while a word waits and the spare's index are kept here.
+  logic       slice_mark;
+  logic       push_marked;
+  logic       head_marked;
+  logic       spare_marked;
+  logic [7:0] spare_index;
+
+  assign slice_mark  = issue && (issue_choice == QUEUE_CONFIG);
+  assign push_marked = slice_mark && (app_op.index == cfg_head_index);
+
+  always_ff @(posedge clk) begin
+    if (!app_stored || app_pop) begin
+      head_marked <= app_push_ready ? push_marked
+                                    : (spare_marked || (slice_mark && (spare_index == cfg_head_index)));
+    end else begin
+      head_marked <= head_marked || (slice_mark && (app_queued.index == cfg_head_index));
+    end
+    if (app_push_ready) begin
+      spare_marked <= push_marked;
+      spare_index  <= app_op.index;
+    end else begin
+      spare_marked <= spare_marked || (slice_mark && (spare_index == cfg_head_index));
+    end
+  end
+
+  // Add the marks to the head's own
+  slice_append_t app_marked;
+
+  always_comb begin
+    app_marked       = app_queued;
+    app_marked.stale = app_queued.stale || head_marked;
+  end
+
   // Issue register, the read turn
   logic                           issue_valid;
   logic [1:0]                     issue_queue;
@@ -399,7 +434,7 @@ module rte_slice_sched
 
   // Select the payload with one copy of the queue choice per 32 bits, because
   // a single choice register would drive about 300 multiplexers
-  assign append_payload = ACK_WIDTH'(app_queued);
+  assign append_payload = ACK_WIDTH'(app_marked);
   assign config_payload = ACK_WIDTH'(cfg_queued);
 
   for (genvar group = 0; group < PAYLOAD_GROUPS; group++) begin : g_payload_select

@@ -187,6 +187,47 @@ module bromo_rte
 
   assign app_ready = app_skid_ready && west_open;
 
+  // Find an open or close entering the ACK ingress
+  /* verilator lint_off UNUSEDSIGNAL */
+  config_word_t ack_config;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         west_mark;
+  logic [9:0]   west_mark_connection;
+
+  assign ack_config = config_word_t'(ack_word);
+  assign west_mark = ack_word_valid && !reset_west && ack_word_ready && (ack_config.kind == KIND_CONFIG)
+                     && ((ack_config.opcode == OP_OPEN) || (ack_config.opcode == OP_CLOSE));
+  assign west_mark_connection = ack_config.connection;
+
+  // Mark both entries of the append port register. The skid keeps its spare
+  // to itself, so the spare's connection is copied here as it loads, and a
+  // word taken from the pins starts unmarked.
+  /* verilator lint_off UNUSEDSIGNAL */
+  append_word_t app_pin_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         app_word_stale;
+  logic         app_spare_stale;
+  logic [9:0]   app_spare_connection;
+  logic         app_word_load;
+
+  assign app_pin_word = append_word_t'(app_data);
+  assign app_word_load = !app_word_valid || app_word_ready;
+
+  always_ff @(posedge clk) begin
+    if (app_word_load) begin
+      app_word_stale <= !app_skid_ready
+                        && (app_spare_stale || (west_mark && (app_spare_connection == west_mark_connection)));
+    end else begin
+      app_word_stale <= app_word_stale || (west_mark && (app_word.connection == west_mark_connection));
+    end
+    if (app_skid_ready) begin
+      app_spare_stale      <= 1'b0;
+      app_spare_connection <= app_pin_word.connection;
+    end else begin
+      app_spare_stale <= app_spare_stale || (west_mark && (app_spare_connection == west_mark_connection));
+    end
+  end
+
   rte_append_ingress #(
     .NUM_SLICES (NUM_SLICES)
   ) u_append_ingress (
@@ -195,6 +236,9 @@ module bromo_rte
     .in_valid        (app_word_valid && !reset_west),
     .in_ready        (app_word_ready),
     .in_data         (app_word),
+    .in_stale        (app_word_stale),
+    .mark            (west_mark),
+    .mark_connection (west_mark_connection),
     .slice_valid     (app_slice_valid),
     .slice_ready     (app_slice_ready),
     .slice_op        (app_op),

@@ -10,6 +10,9 @@ module rte_append_ingress
   input  logic                  in_valid,
   output logic                  in_ready,
   input  append_word_t          in_data,
+  input  logic                  in_stale,
+  input  logic                  mark,
+  input  logic [9:0]            mark_connection,
   output logic [NUM_SLICES-1:0] slice_valid,
   input  logic [NUM_SLICES-1:0] slice_ready,
   output slice_append_t         slice_op,
@@ -22,6 +25,7 @@ module rte_append_ingress
   logic [NUM_SLICES-1:0] target;
   record_t               record;
   logic [7:0]            index;
+  logic                  stale;
   logic                  unused_reserved;
 
   // Decode the slice
@@ -59,9 +63,18 @@ module rte_append_ingress
     end
   end
 
+  // Mark the held append, or the one taken in the same cycle, stale
+  always_ff @(posedge clk) begin
+    if (take) begin
+      stale <= in_stale || (mark && (in_data.connection == mark_connection));
+    end else begin
+      stale <= stale || (mark && (drop_connection == mark_connection));
+    end
+  end
+
   // Mark the record valid
   always_comb begin
-    slice_op = '{stale: 1'b0, record: record, index: index};
+    slice_op = '{stale: stale, record: record, index: index};
     slice_op.record.valid = 1'b1;
   end
 

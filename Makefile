@@ -22,6 +22,7 @@ help:
 	@echo "make early             sign-off's early checks on the placed DEF"
 	@echo "make check-floorplan   the placed design against the floorplan and scan targets"
 	@echo "make fourstate         four-state check that no control output is unknown after reset"
+	@echo "make stale             appends held across a close and reopen are dropped"
 	@echo "make scan-shift NETLIST=...   shift a pattern through every scan chain"
 	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
@@ -36,6 +37,7 @@ include scripts/checks.mk
 include tools/fourstate.mk
 include tools/scan.mk
 include tools/equivalence.mk
+include tools/stale.mk
 -include model/model.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -69,7 +71,7 @@ scan-placed: $(FLOW_BUILD)/place.odb
 # timing at SS and FF, sign-off's early checks, the own checks of both layouts, and the
 # equivalence of the synthesized and routed netlists with the RTL
 ci: THREADS := 8
-ci: lint fourstate signoff-function place early check-floorplan scan-placed final
+ci: lint fourstate stale signoff-function place early check-floorplan scan-placed final
 	$(call own_check,scan-routed,scan_shift)
 	$(call own_check,clock-routed,clock_report)
 	$(call own_check,cells-routed,check_cells)

@@ -30,8 +30,9 @@ Findings of the first review
        command never completes.
      - serious
      - A 2-bit count per hole of ACKs that left it unchanged; the hole is reported
-       again at the REPEAT threshold (default 3).
-     - ``test=ordering`` (lost resend repeated, thresholds 3, 1 and 0); connection model
+       again at the REPEAT threshold (default 3). Replaced after the freeze by the
+       time hold-off (R17).
+     - ``test=ordering`` (lost resend repeated after the hold-off); connection model
    * - R3
      - A 4,128-byte PDU at byte 16 of a DMA beat needs 130 DMA beats for 129 segment
        beats, so one beat per cycle cannot hold for unaligned PDUs.
@@ -99,8 +100,9 @@ Findings of the first review
    * - R12
      - Two holes of one PDU revealed by two ACKs resend it twice.
      - minor
-     - None: it costs bandwidth only, and the specification states it.
-     - ``test=ordering`` (two resends expected)
+     - None at first, since it costs bandwidth only. The time hold-off (R17) holds the
+       second hole off, so the PDU is now resent once.
+     - ``test=ordering`` (hole moving inside a resent PDU, one resend)
    * - R13
      - With two slices and one ACK per cycle, each append costs the West port one ACK.
      - minor
@@ -150,12 +152,136 @@ Findings of the second review
        so a 64 KB PDU is resent about 120 times before the first resend can be
        acknowledged.
      - serious
-     - Open. The repeat rule counts ACKs, not time, and a time-based hold-off per PDU
-       needs a timestamp that the state word has no room for beside its other fields.
-     - ``test=ordering`` measures the resends of this case; listed in signoff/pending
+     - After the freeze: a resent PDU is repeated only once HOLDOFF ticks of 256
+       cycles have passed since its connection's last resend. The state word keeps a
+       resent flag per ring slot and a 13-bit stamp in place of the hole flags and
+       counts and the spare bits.
+     - ``test=ordering`` (362-segment case, one resend, then one per hold-off);
+       connection and pipeline models
    * - R18
      - The plan both dropped a ninth outstanding PDU (Ports) and kept it waiting (Slice
        pipeline).
      - serious
      - The ninth PDU is no longer a drop case; waiting is the only behaviour.
      - ``test=ordering`` (ninth append); interface page, Appends
+
+Findings of the review of the hold-off and stale appends
+--------------------------------------------------------
+
+The two changes after the RTL freeze, the time hold-off (R17) and the appends that a
+close or open leaves behind (model counterexample M3), were reviewed from the
+requirements and the changed plan by working cases through them, the cycle claims
+against the RTL. Throughput, area, aliasing and the restart count were reasoned, not
+simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - In the 362-segment case the SACKs end about 10.5 us after the first resend,
+       inside the hold-off, so a lost resend is never repeated unless an ACK comes
+       after the hold-off.
+     - serious
+     - The interface page states that a repeat needs an ACK checked after the
+       hold-off, and the integration notes give the transmit side the probe duty it
+       already has for a tail loss. A timer of the engine's own is not built.
+     - ``test=ordering`` (lost resend repeated on an ACK after the hold-off);
+       connection model (probe that draws an ACK)
+   * - R20
+     - Every hole entering the search, held ones included, lowers a slice to about
+       0.25 ACK per cycle with four held holes per ACK, and fills both buffers while
+       the resend path is backed up.
+     - serious
+     - Held holes leave the buffer in the cycle after the check. Only a hole picked
+       before the check has finished costs a search cycle, and a buffer whose holes
+       are all held is released at once. The fence counts the dropped holes.
+     - ``test=workload`` (ACK rates with held-off holes, one slice and both);
+       ``test=stalls`` (held holes with the resend queue full)
+   * - R21
+     - An append held in the append pin register behind another slice's full ring
+       is not marked by a mark in the slice alone, so M3 returns.
+     - serious
+     - A second mark at the West edge, when an open or close enters the ACK
+       ingress, covers both entries of the pin register and the dispatch register.
+     - ``test=ordering`` (M3 with the append port stalled); stale append unit test
+   * - R22
+     - Cycle 7 would hold the fan-out of four hole starts, 32 compares, the flags, the
+       stamp and their loads.
+     - serious
+     - The check registers its hits at the end of cycle 7 and forms the flags, the
+       stamp and the held holes in cycle 8, straight into the state macro's write
+       data, the forwarding into the next merge 2 and the bypass.
+     - routed timing at SS (run record of the layout)
+   * - R23
+     - The stated bound of seven restarts of a hold-off by first resends of other
+       PDUs is wrong: a case with 13 exists, and the bound is 14.
+     - minor
+     - The interface page gives the bound of 14.
+     - ``test=ordering`` (holes in two PDUs, the later one restarting the stamp)
+   * - R24
+     - A reset value derived for 4 KB fetches ends before a resend queued behind
+       64 KB fetches has left, so the PDU goes out twice.
+     - minor
+     - The reset value is 244, derived from a full resend path of 64 KB fetches and
+       a 20 us network round trip, and the interface page gives the derivation.
+     - ``test=config`` (reset value)
+   * - R25
+     - The largest hold-off was stated as 261,888 cycles.
+     - minor
+     - The interface page gives 261,889 to 262,144 cycles.
+     - ``test=ordering`` (HOLDOFF 1023)
+   * - R26
+     - After an idle gap over 1.42 ms an old stamp can alias, and with sparse ACKs the
+       repeat waits for a later probe, not for one more hold-off.
+     - minor
+     - The interface page states both outcomes.
+     - not simulated, since the gap is 2 million cycles
+   * - R27
+     - The specification did not say what a HOLDOFF write does to running
+       hold-offs, when the time base is read, or that a hole in no record sets no
+       stamp (else a waiting ninth append keeps restarting the tail's hold-off).
+     - minor
+     - The interface page gives all three, and the REPEAT rows are gone.
+     - ``test=ordering`` (HOLDOFF write during a hold-off; ring full with a hole in
+       no record)
+   * - R28
+     - A deferred ACK's hits had no register of their own.
+     - minor
+     - The deferred register holds the hits, and drops the held holes in the cycle
+       after the check.
+     - ``test=stalls`` (held and new holes with both buffers held)
+   * - R29
+     - A slice mark can miss an append pushed into the queue in the close's issue
+       cycle.
+     - minor
+     - The slice mark also compares the word being pushed and the bypass.
+     - ``test=ordering`` (close and append in adjacent cycles)
+   * - R30
+     - The outcome lists missed an append issued before the close but accepted after
+       it, an open of an open connection dropping its waiting append, and an error
+       word leaving after the open's response.
+     - minor
+     - The Appends section of the interface page gives each.
+     - ``test=ordering`` (reopen with a waiting append; append one cycle after a
+       close)
+   * - R31
+     - The check's 32 compares per slice might push synthesis past the planned size.
+     - minor
+     - Measured: 118,079 synthesized cells against 106,067, area 46,608 um2 against
+       45,678 um2 (the search's own compares and 1,843 registers went).
+     - synthesis record in runs/ (rtl_holdoff)
+   * - R32
+     - The models covered neither the new bypass of the hold-off fields nor the stale
+       marks.
+     - minor
+     - Both models carry the resent flags and a stamp with a hold-off that can end at
+       any time; the pipeline model has the check's forwarding and the connection
+       model the marks.
+     - ``make model``
+

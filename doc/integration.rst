@@ -38,9 +38,12 @@ Rules for the neighbours
   The engine holds each completion until every earlier resend of its slice has left the
   East port.
 - Open a connection before its first append, and close it only after its last command
-  has completed or been abandoned and no append of it waits at the West port. A close
-  discards the connection's records without completions. Open a connection again only
-  after the response to its close.
+  has completed or been abandoned. A close discards the connection's records without
+  completions and drops the appends that were accepted before it and not yet stored.
+  Open a connection again only after the response to its close.
+- Program HOLDOFF to the network's round trip plus the resend path's queue. The engine
+  repeats a lost resend only on an ACK that arrives after the hold-off, so keep the
+  transmit side's retransmit timer or probe for a resend that draws no ACK.
 - After scan shift, reset the block before functional traffic.
 
 Timing at the boundary

@@ -37,7 +37,7 @@ Connections                    all closed, no records, no SACK blocks
 Queues and the resend path     empty, no fetch outstanding
 DMA tag                        the next fetch gets tag 0
 Counters                       zero, error reports armed
-Repeat threshold               3
+Repeat hold-off                HOLDOFF 244, time base 0, no resent flags or stamps
 =============================  ======================================================
 
 The engine does not keep fetches across a reset. The receive parser, the transmit
@@ -228,8 +228,25 @@ ring holds eight records                 append waits at the head of its slice's
 record's end is not later than the       not stored; a completion is released if
 stored cumulative ACK                    ``last`` is set; counted in COVERED_APPEND
 connection closed                        dropped, counted in DROP_CLOSED_APPEND
+append accepted no later than a close    stored before the close takes effect, or
+or open of its connection                dropped and counted in DROP_CLOSED_APPEND
 connection not present                   dropped, counted in DROP_CONNECTION
 =======================================  ===============================================
+
+Appends and configuration words reach a slice by separate paths, so the engine settles
+which connection an append belongs to by the cycles in which the words are accepted at
+the West ports. An append accepted at the append port no later than the cycle in which
+a close or an open of its connection is accepted at the ACK port belongs to the
+connection as it stood before that word. It is either stored before the close or open
+takes effect, and then discarded with the connection's other records, or it is dropped
+and counted in DROP_CLOSED_APPEND, whether it waits for a ring slot or not. It never
+reaches a connection that is opened later. An open of a connection that is already open
+so drops that connection's waiting append. The error word of such a drop can leave the
+South port before or after the response to the close or open.
+
+An append accepted after a close and before the response to the next open breaks the
+open rule below. It is dropped as closed, or stored in the new connection when it
+reaches its slice after the open has taken effect.
 
 Each slice has its own append queue of two words. ``app_ready`` falls only while the
 word at the port is addressed to a slice whose append queue is full, so a waiting
@@ -264,18 +281,66 @@ An ACK word moves through these steps in its slice.
 6. The holes are formed from the stored blocks: hole 0 runs from the cumulative ACK
    to the left edge of block 0, and hole ``j`` from the right edge of block ``j - 1``
    to the left edge of block ``j``. An empty hole 0 is no hole.
-7. Each hole is reported or not, by the rule below, and each reported hole is mapped
-   to the record that holds its first byte: ``(hole start - record start) mod 2^32``
-   is below the record's length. The record is resent. A reported hole that no record
-   holds is dropped and counted in DROP_NO_RECORD. Holes of one ACK that fall in one
-   record give one resend. The resends of one ACK leave in hole order.
+7. Each hole is mapped to the live record that holds its first byte:
+   ``(hole start - record start) mod 2^32`` is below the record's length. A hole that
+   no record holds is dropped and counted in DROP_NO_RECORD, in every ACK that shows
+   it. A hole that a record holds is reported or held off, by the rule below. A
+   reported hole's record is resent. Holes of one ACK that fall in one record give
+   one resend, and the resends of one ACK leave in hole order.
 
-A hole is reported when it first appears or when its start or end changes. A reported
-hole whose bounds are unchanged by an ACK counts that ACK, and when the count reaches
-the repeat threshold (register REPEAT, default 3) the hole is reported again and the
-count starts again. A threshold of 0 turns repeats off, and the count then stops at 3.
-A resend that is lost is so repeated after three more ACKs. Holes in one PDU that
-appear in different ACKs give one resend each.
+Repeat hold-off
+---------------
+
+The engine resends each PDU once and then holds it off for at least a round trip, so
+that a resend can be acknowledged before it is repeated. Each connection keeps a resent
+flag for each of its eight ring slots and a stamp, the time of its last resend.
+
+- A hole in a record whose resent flag is clear is reported at once.
+- A hole in a record whose resent flag is set is reported again only when more than
+  HOLDOFF ticks have passed since the connection's stamp, that is when
+  ``(now - stamp) mod 8192`` is greater than HOLDOFF. Otherwise it is held off: no
+  resend and no counter.
+- Every reported hole sets its record's flag, and an ACK with at least one reported hole
+  sets the stamp to the time of its check. A hole that no record holds sets neither.
+- A record's flag is cleared when its slot is freed. Open, close, reset and the reset
+  sweep clear every flag and the stamp.
+
+The rule is per PDU and not per hole, so a hole that shrinks, grows or moves within a
+resent PDU gives no resend until the hold-off has passed, and a hole in a PDU that was
+not resent is reported at once. The stamp is per connection, so the first resend of
+another PDU of the connection starts the hold-off again for the PDUs already resent.
+Such restarts are bounded, because the ring cannot move past the tail record while its
+hole stays. Design review R23 gives a bound of 14.
+
+The time base counts ticks of 256 cycles (173.6 ns) modulo 8,192. It starts at 0 when
+the reset ends and counts up once every 256 cycles from there. An ACK's holes are
+checked in cycle 7 of the slice pipeline (Bromo-RTE plan, Slice pipeline), seven cycles
+after the ACK moves at the West port when it waits for nothing and later when it waits,
+so a bench must allow one tick either way for an ACK near a tick boundary. With HOLDOFF set to
+``H``, a repeat comes at the first ACK checked at least ``256 H + 1`` and at most
+``256 (H + 1)`` cycles after the check that set the stamp.
+
+=========  =====================================  ==========================
+HOLDOFF    Hold-off                               Note
+=========  =====================================  ==========================
+0          1 to 256 cycles                        smallest
+244        62,465 to 62,720 cycles (42.35 us)     reset value
+1,023      261,889 to 262,144 cycles (177.6 us)   largest
+=========  =====================================  ==========================
+
+The reset value covers one round trip of a resend that waits behind a full resend
+path: 16 fetches of 64 KB at 32 bytes per cycle take 32,768 cycles (22.2 us), and a
+network round trip of 20 us is assumed, 62,268 cycles in all. Set HOLDOFF to the
+measured round trip plus the resend path's queue for your network. A write to HOLDOFF
+applies to every later check, hold-offs already running included, and an ACK accepted
+before the write can be checked with either value.
+
+A repeat needs an ACK that is checked after the hold-off. When a resend is lost and no
+further ACK arrives, the PDU is not repeated, so the transmit side's retransmit timer or
+a probe that draws an ACK must cover that case, as it covers a loss at the tail. The
+stamp is compared modulo 8,192 ticks (1.42 ms), so after an idle gap of more than
+1.42 ms an old stamp can read as recent. The repeat then waits for an ACK that is
+checked after one more hold-off, or for a later probe when ACKs are sparse.
 
 With no SACK block there is no hole, so a loss at the tail of a connection, with
 nothing after it acknowledged, is never reported. The engine has no timer, so the
@@ -326,11 +391,9 @@ that has passed its fence stays passed while it waits for the South port. The ta
 controller can therefore free a command's buffer at once. A completion with no such
 resend ahead of it is not held.
 
-A close does not wait for appends. An append of the connection that still waits for a
-ring slot when the close is processed is retried after it and dropped as closed, but an
-append that reaches the slice later is stored in whatever connection is open by then.
-Close a connection only when none of its appends can still be waiting, and open it
-again only after the response to its close.
+A close does not wait for appends. The appends that belong to the closing connection are
+dropped as the Appends section gives. Open a connection again only after the response
+to its close.
 
 The South port carries completions, configuration responses and errors.
 
@@ -367,7 +430,7 @@ Registers
 Address   Name                    Access  Reset     Contents
 ========  ======================  ======  ========  ===================================
 0x00      ID                      RO      --        0x425254 in 31:8, NUM_SLICES in 7:0
-0x01      REPEAT                  RW      3         repeat threshold in 1:0
+0x01      HOLDOFF                 RW      244       repeat hold-off in ticks, in 9:0
 0x02      STATUS                  RO      --        fetches outstanding in 12:8
 0x10      DROP_CONNECTION         RW      0         words for connections not present
 0x11      DROP_CLOSED_ACK         RW      0         ACKs for closed connections
@@ -414,7 +477,9 @@ queued                                             separate queues; each ACK is 
                                                    before the close or dropped after it
 close with resends queued                          response after they leave East
 two holes in one PDU, one ACK                      one resend
-two holes in one PDU, two ACKs                     two resends
+two holes in one PDU, two ACKs                     one resend, the second held off
+                                                   until the hold-off has passed
+HOLDOFF write while hold-offs run                  later checks use the new value
 completions from several slices                    order between slices free
 configuration response behind a stalled            waits; ``ack_ready`` falls when the
 completion port                                    decoder's queue is full

@@ -60,13 +60,15 @@ Instance               Macro                 Holds
 ``u_sack_lo``          ``fakeram_256x128``   SACK blocks 0 and 1
 ``u_sack_hi``          ``fakeram_256x128``   SACK blocks 2 and 3
 ``u_state``            ``fakeram_256x64``    cumulative ACK, ring tail and fill, open
-                                             flag, stored block count, and the
-                                             reported flag and 2-bit count of each hole
+                                             flag, stored block count, a resent flag
+                                             per ring slot and the resend stamp
 =====================  ====================  =========================================
 
 The state word is 64 bits: the cumulative ACK (32), the ring tail (3) and the number of
-records held (4), the open flag, the number of stored SACK blocks (3), and three bits for
-each of the four holes (12), with 9 bits spare. An all-zero word is a closed connection,
+records held (4), the open flag, the number of stored SACK blocks (3), a resent flag for
+each of the eight ring slots (8) and the tick of the connection's last resend (13). The
+hold-off takes the 12 bits of hole flags and counts and the 9 spare bits of the first
+plan, so it stays in the memory. An all-zero word is a closed connection,
 so the reset sweep writes zeros.
 
 The macro's only timing view is typical: 218 ps from clock to output and 50 ps of setup
@@ -95,14 +97,15 @@ Cycle  Stage           Work
                        taken from merge 2 or a pending write-back where they are newer
 5      merge 1         new cumulative ACK, edges placed against it, compare matrices,
                        record ends against both ACKs
-6      merge 2         union, four lowest blocks kept, retirement, holes with their
-                       flags and counts, new state word registered, records copied
-                       into a search buffer
-7      holes           write-back registers loaded, first hole to the search, completion
-                       entry queued
-8      compare 1       write-back reaches the macros; hole start minus each record's
-                       start, modulo 2^32
-9      compare 2       offset below length, one-hot hit, record select, into the slice
+6      merge 2         union, four lowest blocks kept, retirement, holes, new state
+                       word registered, records copied into a search buffer
+7      holes           hold-off check 1: every hole start against every live record,
+                       hits registered; write-back registers loaded, first hole to
+                       the search, completion entry queued
+8      compare 1       hold-off check 2: held holes, resent flags and stamp, straight
+                       into the state write data; write-back reaches the macros;
+                       the picked hole's hits selected
+9      compare 2       one-hot hit, record select, held hole dropped, into the slice
                        resend queue
 10     resend queue    ``resend_valid`` from the slice, queue bypassed when empty
 11     arbiter         grant
@@ -122,9 +125,11 @@ write-back, so when it is an ACK for the same connection it takes the state word
 the SACK blocks from the merge-2 register (the forwarding register). Any older
 operation has already written back or sits in the write-back registers, which are
 forwarded the same way. Forwarding loads the capture registers at the end of cycle 4
-from merge 2's result, so merge 1 has no forwarding mux in its path. The reported flags
-and counts are formed in merge 2, so the forwarded word and the written word both carry
-them. An operation that follows an open or close of the same connection waits one turn
+from merge 2's result, so merge 1 has no forwarding mux in its path. The resent flags and
+the stamp are formed by the hold-off check after merge 2, so the forwarded word lacks
+them: the merge 2 of the next operation takes them from the check instead, and an
+operation two turns younger takes them with the write-back, which the check feeds. The
+hold-off fields never enter merge 1, so the loop is unchanged. An operation that follows an open or close of the same connection waits one turn
 instead of forwarding, and one that follows an append waits two turns, because an
 append writes a record that the next reads would miss.
 
@@ -137,8 +142,8 @@ of its connection has passed merge 2, because the framer can see the ACK that fr
 slot before the engine does. One append per slice is in flight at a time.
 
 The eight records are read with the state into a capture register of 1,024 bits that
-retirement uses. When the ACK has holes to report, merge 2 copies the records into one
-of two search buffers of 1,024 bits, and the search of that ACK's holes uses this copy.
+retirement uses. Merge 2 copies the records into one of two search buffers of 1,024 bits,
+and the hold-off check and the search of that ACK's holes use this copy.
 A later read would be wrong, because an append can reuse a slot once the tail has moved.
 Each buffer is held from cycle 7 to cycle 10, so two buffers carry two holes per ACK at
 one ACK per two cycles. The search stalls when the slice's resend queue (two entries) is
@@ -146,9 +151,21 @@ full. An ACK that reaches merge 2 while both buffers are held keeps its records 
 capture register and its holes in a deferred register until a buffer frees, and the
 operation behind it is cancelled and issued again.
 
-The record compare is split by ring slot. Each record's subtract and compare sit in the
-channel beside its macro, and only the hit flags and the selected 128-bit record leave
-the channel, so the 1,024-bit record bus stays inside the slice's channels.
+The hold-off check compares the four hole starts with the eight records at once in
+cycle 7 (32 compares of ``(hole - start) mod 2^32`` against the length) and registers
+the hits. In cycle 8 it finds the held holes, forms the new resent flags (the live
+slots' flags and every hole's record) and the stamp (the time base when any hole is
+reported), and drives them into the state macro's write data, which the macro samples
+at the end of cycle 8. The search picks one hole per cycle and takes the picked hole's
+registered hits, so it has no compare of its own. A hole picked in cycle 7, before the
+check has finished, is dropped at compare 2 if it turns out held. Every other held hole
+is removed from the buffer's pending holes in cycle 8, so a held hole costs the search
+at most that one pick, and a buffer whose holes are all held is released in cycle 8.
+The fence counts a removed hole as searched in that cycle.
+
+The check's compares are split by ring slot and sit in the channel beside each macro,
+and only the hit flags and the selected 128-bit record leave the channel, so the
+1,024-bit record bus stays inside the slice's channels.
 
 Completion fence
 ----------------

@@ -250,7 +250,9 @@ module rte_hole_search
   assign pick_valid  = advance && (pick_holes != '0);
   assign pick_hole   = pick_holes & (~pick_holes + 1'b1);
 
-  // Release a buffer once its last hole leaves compare 2
+  // Release a buffer once its last hole leaves compare 2, or in the cycle after
+  // the check has dropped all that it had left. Both tests read registers only,
+  // because the release feeds the freeze and the buffer clock gates.
   logic [1:0]                  picked;
   logic [1:0][SACK_BLOCKS-1:0] left_pending;
   logic [1:0]                  releasing;
@@ -261,9 +263,9 @@ module rte_hole_search
       left_pending[buffer] = view_pending[buffer] & ~(picked[buffer] ? pick_hole : '0);
       releasing[buffer]    = busy[buffer]
                              && (fresh[buffer] ? (merge_report == '0)
-                                               : ((view_remaining[buffer] == 3'd0)
+                                               : ((remaining[buffer] == 3'd0)
                                                   || (match_done && (match_buffer == 1'(buffer))
-                                                      && (view_remaining[buffer] == 3'd1))));
+                                                      && (remaining[buffer] == 3'd1))));
     end
   end
 
@@ -275,7 +277,7 @@ module rte_hole_search
   assign target_free    = !busy[next_buffer] || releasing[next_buffer];
   assign normal_load    = merge_ack && target_free;
   assign freeze         = merge_ack && !target_free;
-  assign deferred_load  = frozen && !deferred_wait && target_free && (deferred_view != '0);
+  assign deferred_load  = frozen && !deferred_wait && !deferred_late && target_free;
   assign load_buffer[0] = (normal_load || deferred_load) && !next_buffer;
   assign load_buffer[1] = (normal_load || deferred_load) && next_buffer;
 
@@ -306,9 +308,9 @@ module rte_hole_search
           remaining[buffer] <= view_remaining[buffer];
         end
         if (deferred_load && (next_buffer == 1'(buffer))) begin
-          pending[buffer]   <= deferred_view;
+          pending[buffer]   <= deferred_report;
           started[buffer]   <= 1'b0;
-          remaining[buffer] <= deferred_view_count;
+          remaining[buffer] <= deferred_count;
         end
       end
       fresh         <= normal_load ? load_buffer : 2'b00;

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # Write the hand-off database, DEF and netlist
 file mkdir $build_dir/final

@@ -11,7 +11,7 @@ FLOW_REPORTS := flow/clock_report.tcl flow/stage_report.tcl
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth/bromo_rte.v
@@ -19,8 +19,9 @@ floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/place.rpt $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final/bromo_rte.gds $(FLOW_BUILD)/reports/final_ss.rpt $(FLOW_BUILD)/reports/final_ff.rpt \
-  $(FLOW_BUILD)/final/bromo_rte.png
+  $(FLOW_BUILD)/final/bromo_rte.png $(FLOW_BUILD)/final/bromo_rte_units.png
 
 # Stamp each stage by the content of its inputs, so that new dates alone rerun nothing
 define content_stamp
@@ -38,13 +39,14 @@ $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/pins.odb flow/pdn.tcl $(FLOW_SETUP
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_SETUP) $(wildcard flow/scan_stitch.tcl)))
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_REPORTS) $(FLOW_SETUP)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_REPORTS) $(FLOW_SETUP)))
-$(eval $(call content_stamp,final,$(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/stage_report.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,final,$(FLOW_BUILD)/eco.odb flow/final.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final/bromo_rte.def flow/gds.py))
 $(eval $(call content_stamp,corner,$(FLOW_BUILD)/final/bromo_rte.odb flow/corner_report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,report,$(FLOW_BUILD)/place.odb flow/report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place.odb flow/image.tcl))
 $(eval $(call content_stamp,image_final,$(FLOW_BUILD)/final/bromo_rte.def flow/image.tcl))
-$(eval $(call content_stamp,handoff,$(FLOW_BUILD)/final/bromo_rte.odb $(FLOW_BUILD)/reports/final_ss.rpt flow/handoff.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,image_units,$(FLOW_BUILD)/final/bromo_rte.def scripts/unit_picture.py))
 
 # Report the placed layout
 $(FLOW_BUILD)/reports/place.rpt: $(FLOW_BUILD)/stamps/report.sum
@@ -68,7 +70,15 @@ $(FLOW_BUILD)/final/bromo_rte.png: $(FLOW_BUILD)/stamps/image_final.sum
 	  || { tail -n 30 $(FLOW_BUILD)/final/image.log; exit 1; }
 	@test -s $@
 
-# Write the final database, DEF and netlist from the routed layout
+# Draw the final layout shaded by unit, for the README
+$(FLOW_BUILD)/final/bromo_rte_units.png: $(FLOW_BUILD)/stamps/image_units.sum
+	@echo "flow: picture of the units"
+	@python3 scripts/unit_picture.py $(FLOW_BUILD)/final/bromo_rte.def $@ > $(FLOW_BUILD)/final/unit_picture.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/final/unit_picture.log; exit 1; }
+	@grep -E "^unit_picture: wrote" $(FLOW_BUILD)/final/unit_picture.log
+	@test -s $@
+
+# Write the final database, DEF and netlist from the repaired layout
 $(FLOW_BUILD)/final/bromo_rte.odb: $(FLOW_BUILD)/stamps/final.sum
 	@mkdir -p $(@D)
 	@echo "flow: final database"
@@ -95,30 +105,6 @@ $(FLOW_BUILD)/reports/final_%.rpt: $(FLOW_BUILD)/stamps/corner.sum
 	@CORNER=$* $(call run_layout,corner_report,corner_$*)
 	@grep -E "^corner:" $(FLOW_BUILD)/corner_$*.log
 	@test -s $@
-
-# Write each corner's timing view in a session of its own, and the abstract with SS
-FLOW_HANDOFF_DIR := $(FLOW_BUILD)/handoff
-FLOW_HANDOFF := $(foreach corner,ss tt ff,$(FLOW_HANDOFF_DIR)/bromo_rte_$(corner).lib) \
-  $(addprefix $(FLOW_HANDOFF_DIR)/bromo_rte.,lef v def gds spef)
-
-$(FLOW_HANDOFF_DIR)/bromo_rte_%.lib: $(FLOW_BUILD)/stamps/handoff.sum
-	@mkdir -p $(@D)
-	@echo "flow: hand-off view at $*"
-	@rm -f $@
-	@CORNER=$* $(call run_layout,handoff,handoff_$*)
-	@test -s $@
-
-$(FLOW_HANDOFF_DIR)/bromo_rte.lef: $(FLOW_HANDOFF_DIR)/bromo_rte_ss.lib
-	@test -s $@
-
-# Copy the final netlist, DEF, GDS and parasitics beside the views
-$(FLOW_HANDOFF_DIR)/bromo_rte.%: $(FLOW_BUILD)/final/bromo_rte.%
-	@mkdir -p $(@D)
-	@cp $< $@
-
-$(FLOW_HANDOFF_DIR)/bromo_rte.spef: $(FLOW_BUILD)/reports/final_ss.rpt
-	@mkdir -p $(@D)
-	@cp $(FLOW_BUILD)/final/bromo_rte_ss.spef $@
 
 .PHONY: flow-force
 flow-force:

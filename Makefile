@@ -26,14 +26,15 @@ help:
 	@echo "make scan-shift NETLIST=...   shift a pattern through every scan chain"
 	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
-	@echo "make cts|route|final   the layout flow on to the GDS and the timing at SS and FF"
-	@echo "make handoff           abstract, timing views and copies of the routed block"
+	@echo "make cts|route|eco|final   the layout flow on to the GDS and the timing at SS and FF; eco repairs what routing left"
+	@echo "make handoff           every hand-off view of the final layout, with its manifest"
 	@echo "make signoff           the own checks of the routed layout, then the whole sign-off"
 	@echo "make equiv-synth|equiv-routed   prove the synthesized or routed netlist equal to the RTL"
 	@echo "make ci                what CI runs"
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 include tools/fourstate.mk
 include tools/scan.mk
 include tools/equivalence.mk

@@ -275,7 +275,7 @@ simulated.
      - minor
      - Measured: 118,079 synthesized cells against 106,067, area 46,608 um2 against
        45,678 um2 (the search's own compares and 1,843 registers went).
-     - synthesis record in runs/ (rtl_holdoff)
+     - run record rtl_after_freeze
    * - R32
      - The models covered neither the new bypass of the hold-off fields nor the stale
        marks.

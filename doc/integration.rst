@@ -1,9 +1,11 @@
 Bromo-RTE integration notes
 ===========================
 
-You place one Bromo-RTE block per 400GbE port. This page lists what the chip around the
-block must do and what you receive with it. The port behaviour is specified in the
-Bromo-RTE interface page, and the block's construction in the Bromo-RTE plan.
+Each NIC holds two Bromo-RTE blocks, one per 400GbE port. A block is one flat hard
+macro, ``bromo_rte``, in ASAP7, 326.538 by 252.180 um, timed at 1.475 GHz (678 ps) at
+SS 0.63 V 100 C. It is built with two slices and serves connections 0 to 511. The port
+behaviour is specified in the Bromo-RTE interface page, and the block's construction in
+the Bromo-RTE plan.
 
 Neighbours
 ----------
@@ -11,80 +13,245 @@ Neighbours
 ============================  ==========================================================
 Neighbour                     Connects to
 ============================  ==========================================================
-receive parser                ``ack_`` (West): ACKs and in-band configuration words
-transmit framer               ``app_`` (West) and ``seg_`` (East)
-NIC DMA read channel          ``dreq_`` and ``drsp_`` (North)
-NVMe target controller        ``cpl_`` (South)
-NIC clock spine               ``clk`` at the southwest corner
-reset controller              ``rst_n`` (South)
-scan controller               ``scan_en``, ``scan_in``, ``scan_out`` (South)
+receive parser                ``ack_`` (west): ACKs and in-band configuration words
+transmit framer               ``app_`` (west) and ``seg_`` (east)
+NIC DMA read channel          ``dreq_`` and ``drsp_`` (north)
+NVMe target controller        ``cpl_`` (south)
+NIC clock spine               ``clk`` at the southwest corner of the south edge
+reset controller              ``rst_n`` (south)
+scan controller               ``scan_en``, ``scan_in``, ``scan_out`` (south)
 ============================  ==========================================================
 
-Rules for the neighbours
-------------------------
+Rules at the ports
+------------------
 
-- Reset the receive parser, the transmit framer and the DMA read channel with the
-  block. The engine restarts its fetch tags at 0 after a reset, so a response to a
-  fetch from before the reset must never arrive after it.
-- Hold ``rst_n`` low for at least four cycles, and wait for a ready output before the
-  first transfer. The sweep takes about 256 cycles.
-- The DMA read channel must return fetches in request order, as 32-byte aligned host
-  words, with the tag of the request.
+Every interface is valid/ready, sampled on the rising edge of ``clk``. A sender holds
+its data and ``valid`` until the word moves, and the engine does the same on its
+outputs. You can stall any output for any number of cycles without losing a word.
+Reserved input bits must be driven 0, and reserved output bits are 0.
+
+The engine relies on these rules from its neighbours:
+
+- The receive parser, the transmit framer and the DMA read channel must be reset
+  together with the block. The engine restarts its fetch tags at 0 after a reset, so a
+  response to a fetch issued before the reset must never arrive after it.
+- The DMA read channel must return fetches in request order, each as
+  ``ceil((handle mod 32 + length) / 32)`` beats of the 32-byte aligned host words that
+  hold the PDU, every beat with the tag of its request. The engine keeps at most 16
+  fetches outstanding. It reads only the tag and the data of a beat, and drops a beat
+  whose tag is not the oldest outstanding one (counted in DROP_DMA_TAG).
 - The transmit framer must append a connection's PDUs in sequence order, each starting
-  where the previous one ended, and must keep taking ``seg_`` beats while an append
-  waits for ``app_ready``. An append can wait for an ACK that waits for the East port,
-  so a framer that stops ``seg_ready`` while an append waits can stop both for good.
-- The target controller may free a command's buffer as soon as its completion arrives.
-  The engine holds each completion until every earlier resend of its slice has left the
-  East port.
-- Open a connection before its first append, and close it only after its last command
-  has completed or been abandoned. A close discards the connection's records without
-  completions and drops the appends that were accepted before it and not yet stored.
-  Open a connection again only after the response to its close.
-- Program HOLDOFF to the network's round trip plus the resend path's queue. The engine
-  repeats a lost resend only on an ACK that arrives after the hold-off, so keep the
-  transmit side's retransmit timer or probe for a resend that draws no ACK.
-- After scan shift, reset the block before functional traffic.
+  where the previous one ended.
+- The transmit framer must keep taking ``seg_`` beats while an append waits for
+  ``app_ready``. An append can wait for an ACK that waits for the East port, so a
+  framer that stops ``seg_ready`` while an append waits can stop both ports for good.
+- A resend that is on the East port when ``rst_n`` falls ends without its last beat.
+  The framer must discard such a partial PDU.
+- The target controller may free a command's buffer as soon as its completion
+  arrives, because the engine holds each completion until every earlier resend of its
+  slice has left the East port. Completions of different slices can arrive in any
+  order.
 
-Timing at the boundary
-----------------------
+Connections are opened and closed by configuration words on the ACK port:
 
-Every input enters a port register and every output leaves one, so the block asks
-only for the budgets below, counted from the mean clock arrival at its registers.
+- Open a connection, and wait for the response to the open, before you send its first
+  append or ACK.
+- Close a connection only after its last command has completed or been abandoned. A
+  close discards the connection's records without completions.
+- An append accepted at the append port no later than the cycle in which the close is
+  accepted at the ACK port is either stored and then discarded with the records, or
+  dropped and counted in DROP_CLOSED_APPEND. Its error word can arrive before or after
+  the response to the close. Such an append never reaches a connection that is opened
+  later.
+- Open a connection again only after the response to its close. An append accepted
+  between a close and the response to the next open breaks this rule, and it can be
+  stored in the new connection.
+- An open of a connection that is already open sets it up again, discards its records
+  without completions and drops its waiting append.
+- A connection number from 512 up is not present in this build. Its words are dropped
+  and counted in DROP_CONNECTION, and an open or close of it returns status 3.
 
-=========  =============================  ======
-Interface  Delay outside the block        Edge
-=========  =============================  ======
-``ack_``   340 ps                         west
-``app_``   270 ps                         west
-``dreq_``  305 ps                         north
-``drsp_``  305 ps                         north
-``seg_``   270 ps                         east
-``cpl_``   370 ps                         south
-``rst_n``  370 ps                         south
-``scan_``  370 ps (func), 2.5 ns (shift)  south
-=========  =============================  ======
+The engine repeats a lost resend only after the hold-off that HOLDOFF sets, in ticks
+of 256 cycles. The reset value of 244 (about 42.35 us) covers a network round trip of
+20 us plus a full resend path of 16 fetches of 64 KB. Program HOLDOFF to your
+network's measured round trip plus the resend path's queue. A repeat needs an ACK that
+is checked after the hold-off, so a lost resend that draws no further ACK is never
+repeated. The transmit side must cover that case with its retransmit timer or with a
+probe that draws an ACK, as it already must for a loss at the tail of a connection,
+which the engine never reports. After an idle gap of more than 1.42 ms an old resend
+stamp can read as recent, and the repeat then waits for one more hold-off or for a
+later probe.
 
-Each input is driven by the equivalent of ``BUFx4_ASAP7_75t_R`` and each output drives
-5 fF.
+In functional mode ``scan_en`` must be held at 0. Functional state is lost in scan
+shift, so you must reset the block after a shift and before functional traffic.
+
+Clock
+-----
+
+The block has one clock, ``clk``, and nothing asynchronous. Its pin is on the south
+edge at the southwest corner, where you tap the NIC clock spine. The same pin carries
+the 1.475 GHz functional clock and the 200 MHz shift clock. The block's constraints
+assume 20 ps of setup and 10 ps of hold uncertainty.
+
+The block contains its own tree from the pin to every flip-flop and memory clock pin.
+At the top you treat ``clk`` as one sink whose insertion is the block's mean register
+arrival, and you balance the spine so that the registers next to each port see their
+clock at that time. The figures below are from the latest routed layout and its
+sign-off, and they will be replaced by those of the release run.
+
+================================================  ===================  ===================  =======
+Figure                                            SS                   FF                   Run
+================================================  ===================  ===================  =======
+insertion from the pin to every sink              302.6 to 340.8 ps    198.5 to 227.3 ps    route-4
+skew with the memory clock pins as sinks          38.3 ps              28.8 ps              route-4
+mean register arrival (budget reference)          300.3 ps             202.4 ps             full-2
+largest gap of a port register from that mean     13.5 ps              9.7 ps               full-2
+================================================  ===================  ===================  =======
+
+The insertion and skew come from the project's clock report, which reads the late
+arrival at every flip-flop and memory clock pin. The mean register arrival is
+sign-off's. It is taken midway between the early and the late arrival, over the
+flip-flops alone. The limits are 380 ps of insertion at every corner and 60 ps of
+skew, and the plan keeps every port register within 30 ps of the mean.
+
+Every input enters a port register and every output leaves one. The budgets below are
+the delay outside the block, counted from the mean register arrival. The share inside
+is the period less the budget and the setup uncertainty.
+
+=========  ============  ===========  ======
+Interface  Budget (ps)   Inside (ps)  Edge
+=========  ============  ===========  ======
+``ack_``   340           318          west
+``app_``   270           388          west
+``dreq_``  305           353          north
+``drsp_``  305           353          north
+``seg_``   270           388          east
+``cpl_``   370           288          south
+``rst_n``  370           288          south
+``scan_``  370           288          south
+=========  ============  ===========  ======
+
+In shift mode every port has 2.5 ns. The budgets hold for inputs driven at least as
+strongly as ``BUFx4_ASAP7_75t_R`` and outputs loaded with at most 5 fF, which is what
+sign-off assumed.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, so the reset controller must drive it from
+``clk``. It must stay low for at least four cycles. The engine registers it at the pin,
+and every ready and valid output falls in the cycle after the first edge at which
+``rst_n`` is low. After ``rst_n`` rises each slice clears its 256 connections, and the
+ready outputs (``ack_ready``, ``app_ready``, ``drsp_ready``) stay low until at most 270
+cycles after the first edge at which ``rst_n`` is high. The first word is taken in the
+first cycle in which a ready output is high.
+
+Scan
+----
+
+The block has 32 scan chains, each ``scan_in`` pin beside its ``scan_out`` pin on the
+south edge. Shift runs at 200 MHz with ``scan_en`` high, which opens every clock gate.
+The chains invert, because the kit's scan flip-flops have only an inverted output. The
+scan outputs are tied low in the RTL, so an RTL simulation of the top sees 0 on them.
 
 Power
 -----
 
-The block's supply pins are its M9 straps (VDD and VSS). Feed them from the chip's
-mesh along their length. The static drop inside the block is held to 3% of each rail at
-TT with 5 mW for each 256x128 macro and 3 mW for each 256x64 macro.
+The block's supply pins are its M9 straps, VDD and VSS, 0.5 um wide and alternating
+every 1.08 um over the whole core. Feed them from the chip's mesh along their length.
+The abstract gives each strap as a port shape of its pin.
+
+=============================================  =================  ======
+Figure                                         Value              Run
+=============================================  =================  ======
+power on the workload at 678 ps, TT            242.2 mW           full-2
+memories' share of that power                  196.5 mW           full-2
+static IR drop in the block, VDD               1.11%              full-2
+static IR drop in the block, VSS               0.97%              full-2
+=============================================  =================  ======
+
+The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
+macro to what the memories' Liberty states, 106 mW for the 22 macros, so the power and
+the drop are estimates. The drop was computed with ideal supplies at every M9 strap,
+against the specification's limit of 3% per rail at TT. Drops at the two levels add, so
+the chip's grid up to the straps must stay within what the block leaves, about 1.9% on
+VDD and 2.0% on VSS.
+
+Timing margin
+-------------
+
+The block's sign-off (run full-2) left +17.1 ps of setup slack at SS and +7.3 ps of
+hold slack at FF. On this kit flat timing at the top has read a block's internal hold
+4 to 6 ps worse than the block alone, so keep at least 6 ps of hold margin at the top
+on every path through the block's ports. If you time the chip flat, expect the block's
+own worst hold to read as low as about 1 ps.
+
+The Liberty views were written from the functional constraints without their driving
+cells, so their arcs leave out the port driver. You set your own drivers at the top. A
+view written with the driver counts it into every arc and shows a better hold than the
+block has. Each view was written with only its own corner loaded, because with several
+corners in one session the fast view takes the slow corner's clock to output.
+
+Memories
+--------
+
+The kit's memories (``fakeram_256x128`` and ``fakeram_256x64``) have only a typical
+timing view, 218 ps from clock to output and 50 ps of setup and hold. Sign-off derates
+their delays and checks by 10% at every corner. The following figures therefore rest
+on that view and are estimates:
+
+- the setup and hold slack of every path that starts or ends at a memory, at every
+  corner
+- the block's power and its static IR drop
+
+The port timing and the Liberty views do not rest on the memories, because every port
+is registered. The kit has no layout for the memories, so the GDS holds each of the 22
+instances as an empty cell of its macro name, and the block's DRC and LVS did not see
+inside them. The chip's memory layouts must be merged under those names.
 
 Hand-off views
 --------------
 
-``make final`` writes the GDS, the final DEF and database, the netlist and the SPEF into
-``build/bromo_rte/final``. ``make handoff`` writes the block's abstract
-(``bromo_rte.lef``), a Liberty timing view for each corner (``bromo_rte_ss.lib``,
-``bromo_rte_tt.lib``, ``bromo_rte_ff.lib``), the constraints of each mode, the clock
-report per sink group at SS and FF, and copies of the final netlist, DEF, GDS and SPEF
-into ``build/bromo_rte/handoff``. Each timing view is written with only its own corner
-loaded, from the functional constraints without their driving cells, so its arcs leave
-out the port driver, and you give your own drivers at the top. The kit has one set of
-RC rules, so one SPEF serves every corner. Paths through the memories rest on their
-typical-only timing view and are estimates.
+``make handoff`` builds every view from a clean checkout into
+``build/bromo_rte/handoff``, running the layout flow first where it has not run. None
+of the views is committed.
+
+============  =========================  ================================================
+View          File                       Contents and use
+============  =========================  ================================================
+GDS           ``bromo_rte.gds``          final layout with the kit's cells merged, for the
+                                         chip's GDS merge and DRC
+LEF           ``bromo_rte.lef``          abstract with the pins, the obstructions and the
+                                         M9 straps as supply ports, for floorplanning and
+                                         routing at the top
+Liberty       ``bromo_rte_ss.lib``       timing view of the ``func`` mode at each corner,
+              ``bromo_rte_tt.lib``       each from its own corner's parasitics in a session
+              ``bromo_rte_ff.lib``       of its own, without port drivers, for timing the
+                                         top
+netlist       ``bromo_rte.v``            final routed netlist, for flat timing and gate
+                                         simulation at the top
+LVS netlist   ``bromo_rte_lvs.v``        the same netlist with supply pins, for LVS at the
+                                         top
+DEF           ``bromo_rte.def``          final placed and routed layout
+SPEF          ``bromo_rte_ss.spef``      parasitics of the final layout at each corner, for
+              ``bromo_rte_tt.spef``      flat timing with the netlist
+              ``bromo_rte_ff.spef``
+SDC           ``bromo_rte_func.sdc``     constraints of each mode, standalone, written
+              ``bromo_rte_shift.sdc``    after the clock tree with every value resolved,
+                                         for timing the block alone with its netlist and
+                                         SPEF
+pin order     ``bromo_rte_pins.tsv``     every pin with its direction, interface, side,
+                                         layer and location in um
+clock report  ``clock_report_SS.txt``    insertion per sink group (each slice's memories
+              ``clock_report_FF.txt``    and registers, the shared registers, the port
+                                         registers) and skew over all sinks
+manifest      ``manifest.txt``           every view with its corner or mode and size, and
+                                         the run and commit that made them
+============  =========================  ================================================
+
+The kit has one set of RC rules, so the extraction has one RC corner, and the three
+SPEF files differ only by the corner in whose session they were written. The Liberty
+views therefore differ only in the cells' timing. Before it writes the manifest,
+``make handoff`` loads each SDC file in a fresh session with only the kit, the
+memories' views and the netlist, and fails on any message that reading it gives. It
+also loads the abstract with the three timing views and fails unless their pins match.

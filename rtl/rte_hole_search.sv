@@ -76,17 +76,39 @@ module rte_hole_search
   assign match_done = match_valid && advance;
 
   // Take the records of the ACK in merge 2 from its fresh buffer, or from the
-  // capture register when both buffers were held
-  record_t [RING_SLOTS-1:0] check_record;
+  // capture register when both buffers were held. Each slot has its own copies of
+  // the fresh flags for the start and the length, because one pair would drive
+  // about 450 multiplexers.
+  logic [RING_SLOTS-1:0][1:0] start_fresh;
+  logic [RING_SLOTS-1:0][1:0] length_fresh;
+  seq_t [RING_SLOTS-1:0]      check_start;
+  logic [RING_SLOTS-1:0][23:0] check_length;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_fresh  <= '0;
+      length_fresh <= '0;
+    end else begin
+      start_fresh  <= {RING_SLOTS{normal_load ? load_buffer : 2'b00}};
+      length_fresh <= {RING_SLOTS{normal_load ? load_buffer : 2'b00}};
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < RING_SLOTS; slot++) begin
-      if (fresh[0]) begin
-        check_record[slot] = buffer_record[0][slot];
-      end else if (fresh[1]) begin
-        check_record[slot] = buffer_record[1][slot];
+      if (start_fresh[slot][0]) begin
+        check_start[slot] = buffer_record[0][slot].start;
+      end else if (start_fresh[slot][1]) begin
+        check_start[slot] = buffer_record[1][slot].start;
       end else begin
-        check_record[slot] = capture_record[slot];
+        check_start[slot] = capture_record[slot].start;
+      end
+      if (length_fresh[slot][0]) begin
+        check_length[slot] = buffer_record[0][slot].length;
+      end else if (length_fresh[slot][1]) begin
+        check_length[slot] = buffer_record[1][slot].length;
+      end else begin
+        check_length[slot] = capture_record[slot].length;
       end
     end
   end
@@ -116,8 +138,8 @@ module rte_hole_search
       // The hole start lies in the record when its offset into the record is
       // below the length. The low 24 bits of the offset meet the length in one
       // three-input adder, and the high byte is tested for both borrows at once.
-      assign start      = check_record[slot].start;
-      assign length     = check_record[slot].length;
+      assign start      = check_start[slot];
+      assign length     = check_length[slot];
       assign low_borrow = hole_start[hole][23:0] < start[23:0];
       assign high_same  = hole_start[hole][31:24] == start[31:24];
       assign high_next  = hole_start[hole][31:24] == start[31:24] + 8'd1;
@@ -169,7 +191,9 @@ module rte_hole_search
   end
 
   // Hold off each hole whose record was resent, until the hold-off has passed
-  // since the connection's last resend, and stamp the connection on any other resend
+  // since the connection's last resend, and stamp the connection on any other resend.
+  // Records never overlap, so a hole is held on any hit in a resent slot, which
+  // keeps the first-hit select out of the held holes' paths.
   logic [SACK_BLOCKS-1:0][RING_SLOTS-1:0] check_first;
   logic [SACK_BLOCKS-1:0]                 held;
   logic [SACK_BLOCKS-1:0]                 reported;
@@ -178,7 +202,7 @@ module rte_hole_search
     checked_resent = check_resent;
     for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
       check_first[hole] = check_hits[hole] & (~check_hits[hole] + 1'b1);
-      held[hole]        = check_found[hole] && ((check_first[hole] & check_resent) != '0) && !check_expired;
+      held[hole]        = check_found[hole] && ((check_hits[hole] & check_resent) != '0) && !check_expired;
       reported[hole]    = check_found[hole] && (check_first[hole] != '0) && !held[hole];
       checked_resent    = checked_resent | ({RING_SLOTS{check_found[hole]}} & check_first[hole]);
     end
@@ -507,17 +531,29 @@ module rte_hole_search
     end
   end
 
-  // Count every hole that leaves compare 2 or is dropped as held, and pulse
-  // the ones that gave a resend
+  // Count every hole that leaves compare 2, and the held holes dropped a cycle
+  // earlier, and pulse the ones that gave a resend
+  logic [SACK_BLOCKS-1:0] dropped_late;
+  logic [2:0]             dropped_late_count;
+
+  always_comb begin
+    dropped_late_count = '0;
+    for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
+      dropped_late_count = dropped_late_count + 3'(dropped_late[hole]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      searched  <= '0;
-      resent    <= 1'b0;
-      no_record <= 1'b0;
+      dropped_late <= '0;
+      searched     <= '0;
+      resent       <= 1'b0;
+      no_record    <= 1'b0;
     end else begin
-      searched  <= 3'(match_done) + dropped_count[0] + dropped_count[1] + deferred_dropped_count;
-      resent    <= match_done && any_hit && !repeated && !match_held;
-      no_record <= match_done && !any_hit;
+      dropped_late <= dropped[0] | dropped[1] | deferred_dropped;
+      searched     <= 3'(match_done) + dropped_late_count;
+      resent       <= match_done && any_hit && !repeated && !match_held;
+      no_record    <= match_done && !any_hit;
     end
   end
 

@@ -3,8 +3,10 @@ Runs
 
 One row per run that decided something. Timing is at SS 0.63 V 100 C with scan flops,
 5% OCV and 20 ps uncertainty; placed runs use an ideal clock. Hold, DRC and routing
-figures stand blank until a run reaches that stage. Records of the runs are the other
-files in this folder.
+figures stand blank until a run reaches that stage. Cell area counts the standard cells
+without the macros (29,494 um2 at two slices), after the stage named, or at synthesis
+where the run kept no later figure. Records of the runs are the other files in this
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,7 @@ files in this folder.
      - Overflow
      - DRC
      - Utilization
+     - Cell area (um2)
      - Record
    * - synth-4s-a
      - first full RTL, 4 slices
@@ -30,6 +33,7 @@ files in this folder.
      - 
      - 
      - 
+     - 30,570 (synthesized)
      - synth_slice_count
    * - place-4s-a
      - first full RTL, 4 slices
@@ -41,6 +45,7 @@ files in this folder.
      - 
      - 
      - 81.9%
+     - 
      - synth_slice_count
    * - place-4s-b
      - d84279a, 4 slices
@@ -52,6 +57,7 @@ files in this folder.
      - 0
      - 
      - 76.0%
+     - 24,560 (synthesized)
      - synth_slice_count
    * - place-4s-c
      - 970a98d, 4 slices
@@ -63,6 +69,7 @@ files in this folder.
      - 0
      - 
      - 77.3%
+     - 
      - synth_slice_count
    * - place-2s-a
      - 970a98d, 2 slices
@@ -74,6 +81,7 @@ files in this folder.
      - 0
      - 
      - 62.4%
+     - 
      - place_two_slices
    * - place-2s-d
      - 34bbeb6 flow, RTL under edit
@@ -85,6 +93,7 @@ files in this folder.
      - 0
      - 
      - 62.3%
+     - 
      - place_two_slices
    * - place-2s-e
      - 3ae0ce0 (CI clone)
@@ -96,6 +105,7 @@ files in this folder.
      - 0
      - 
      - 62.2%
+     - 16,184 (synthesized)
      - ci: make ci passed
    * - route-2s-a
      - c8d88ff with fence edit
@@ -107,6 +117,7 @@ files in this folder.
      - 0
      - 0
      - 64.0%
+     - 
      - signoff_full1, clock_tree_trial
    * - full-1
      - route-2s-a
@@ -117,6 +128,7 @@ files in this folder.
      - slack pass
      - 
      - drc pass
+     - 
      - 
      - signoff_full1
    * - route-2s-b
@@ -129,10 +141,12 @@ files in this folder.
      - 0
      - 0
      - 
+     - 16,184 (synthesized)
      - clock_tree_trial
    * - mutants-1
      - 8614976
      - mutants
+     - 
      - 
      - 
      - 
@@ -151,10 +165,12 @@ files in this folder.
      - 
      - 
      - 
+     - 
      - 24 of 30, 17 of 20 caught
    * - mutants-3
      - 58a2c5d
      - mutants
+     - 
      - 
      - 
      - 
@@ -173,6 +189,7 @@ files in this folder.
      - 
      - 
      - 
+     - 
      - 28 of 30, 18 of 20 caught; coverage 100% lines, 99.5% branches; rtl_freeze
    * - route-4
      - RTL aa57367, flow 55ecbd6
@@ -184,6 +201,7 @@ files in this folder.
      - 0
      - 0
      - 64.1%
+     - 21,306
      - clock_skew, equiv_scan_stitch, rtl_freeze
    * - ci-5
      - 9d36c70 (CI clone)
@@ -195,6 +213,7 @@ files in this folder.
      - 0
      - 0
      - 64.1%
+     - 21,306
      - ci: make ci passed in 27 min 8 s; final DEF identical to route-4's
    * - full-2
      - route-4, ac83fc9
@@ -206,4 +225,5 @@ files in this folder.
      - 
      - drc pass
      - 
+     - 21,306
      - signoff_full2

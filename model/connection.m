@@ -12,11 +12,12 @@ const
   BUFFERS: 4;
   RESEND_DEPTH: 1;
   COMPLETION_DEPTH: 4;
-  THRESHOLD: 2;
 
-  -- Set these false to see the fence and close rules of the first plan fail
+  -- Set these false to see the first plan's fence, appends that outlive a
+  -- close, and a lost resend that no ACK repeats
   FENCE_ORDERED: true;
-  CLOSE_WAITS_FOR_APPENDS: true;
+  STALE_MARKING: true;
+  PROBE: true;
 
 type
   sequence_t: 0..SEQUENCE_SIZE-1;
@@ -40,10 +41,8 @@ type
     right: sequence_t;
   end;
 
-  hole_state_t: record
-    reported: boolean;
-    count: 0..3;
-  end;
+  -- Time since the connection's last resend against HOLDOFF
+  holdoff_t: enum { PASSED, RUNNING };
 
   hole_t: record
     present: boolean;
@@ -56,9 +55,10 @@ type
     cumulative_ack: sequence_t;
     block_count: 0..BLOCKS;
     block: array[block_index_t] of block_t;
-    hole: array[block_index_t] of hole_state_t;
     tail: slot_t;
     used: 0..RING_SLOTS;
+    resent: array[slot_t] of boolean;
+    holdoff: holdoff_t;
   end;
 
   search_hole_t: record
@@ -74,7 +74,6 @@ type
     command: sequence_t;
     holes_ahead: 0..BLOCKS+RESEND_DEPTH;
     resends_ahead: 0..RESEND_DEPTH;
-    append_wait: boolean;
   end;
 
   buffer_t: record
@@ -92,8 +91,10 @@ var
   -- engine
   state: state_word_t;
   ring: array[slot_t] of record_t;
-  append_queue: record
+  -- One append on its way to the slice, stale once a close or open has passed it
+  append_path: record
     full: boolean;
+    stale: boolean;
     entry: record_t;
   end;
   config_queue: record
@@ -127,6 +128,7 @@ var
   peer: record
     cumulative_ack: sequence_t;
     received: array[sequence_t] of boolean;
+    ack_due: boolean;
   end;
   host: record
     phase: host_phase_t;
@@ -186,8 +188,7 @@ end;
 -- Fence
 function fence_open(e: completion_t): boolean;
 begin
-  return e.holes_ahead = 0 & e.resends_ahead = 0
-         & !(CLOSE_WAITS_FOR_APPENDS & e.append_wait);
+  return e.holes_ahead = 0 & e.resends_ahead = 0;
 end;
 
 procedure search_hole(resend: boolean);
@@ -240,7 +241,6 @@ begin
     e.holes_ahead := search.count + resend_queue.count;
     e.resends_ahead := 0;
   endif;
-  e.append_wait := kind = CLOSE_RESPONSE & append_queue.full;
   completion_queue.entry[completion_queue.count] := e;
   completion_queue.count := completion_queue.count + 1;
 end;
@@ -268,6 +268,9 @@ end;
 procedure deliver(start: sequence_t; length: length_t; mask: mask_t);
 var s: sequence_t;
 begin
+  if mask != 0 then
+    peer.ack_due := true;
+  endif;
   for i: 0..LENGTH_MAX-1 do
     if i < length & bit(mask, i) then
       s := advance(start, i);
@@ -327,6 +330,12 @@ begin
   return b;
 end;
 
+-- Transmit side probes a connection with data outstanding, and the peer answers
+function probe_allowed(): boolean;
+begin
+  return PROBE & (host.phase = OPEN | host.phase = CLOSING) & buffer_count > 0;
+end;
+
 -- Oldest byte that a host buffer still holds
 function window_base(): sequence_t;
 var base: sequence_t;
@@ -359,6 +368,12 @@ var d: sequence_t;
     moved_buffer: array[sequence_t] of buffer_t;
     moved_received: array[sequence_t] of boolean;
 begin
+  -- Forget the ACK that a segment drew where a probe can draw one anyway, which
+  -- removes states that differ only in it
+  if probe_allowed() then
+    peer.ack_due := false;
+  endif;
+
   d := (ORIGIN + SEQUENCE_SIZE - window_base()) % SEQUENCE_SIZE;
   if d = 0 then
     return;
@@ -379,8 +394,8 @@ begin
       rotate_record(ring[k], d);
     endif;
   end;
-  if append_queue.full then
-    rotate_record(append_queue.entry, d);
+  if append_path.full then
+    rotate_record(append_path.entry, d);
   endif;
   if config_queue.full then
     if !config_queue.close then
@@ -449,6 +464,27 @@ begin
   return h;
 end;
 
+-- Ring slots between tail and tail plus used
+function live_slot(w: state_word_t; k: slot_t): boolean;
+begin
+  for i: slot_t do
+    if i < w.used & (w.tail + i) % RING_SLOTS = k then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+function any_resent(w: state_word_t): boolean;
+begin
+  for k: slot_t do
+    if w.resent[k] then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
 -- Mark a block clipped to the new cumulative ACK
 procedure mark_block(var mark: mark_t; b: block_t; base: sequence_t);
 var low: offset_t;
@@ -503,14 +539,14 @@ var old: state_word_t;
     slot: slot_t;
     finish: sequence_t;
     window: sequence_t;
-    old_hole: array[block_index_t] of hole_t;
     new_hole: hole_t;
-    matched: boolean;
-    next_count: 0..3;
+    flags: array[slot_t] of boolean;
     report: boolean;
-    reports: 0..BLOCKS;
+    reported: boolean;
+    holes: 0..BLOCKS;
     hit: boolean;
     target: record_t;
+    target_slot: slot_t;
 begin
   -- Drop an ACK of a closed connection
   if !state.open then
@@ -518,9 +554,6 @@ begin
   endif;
 
   old := state;
-  for j: block_index_t do
-    old_hole[j] := hole_of(old, j);
-  end;
 
   -- Take the later cumulative ACK
   if later(cumulative_ack, old.cumulative_ack) then
@@ -599,67 +632,72 @@ begin
   state.tail := (old.tail + covered) % RING_SLOTS;
   state.used := old.used - covered;
 
-  -- Form holes and decide their reports
-  undefine state.hole;
-  reports := 0;
+  -- Clear the flags of freed slots
+  for k: slot_t do
+    if !live_slot(state, k) then
+      state.resent[k] := false;
+    endif;
+  end;
+  flags := state.resent;
+
+  -- Map each hole to its live record in the ACK's copy
+  undefine search.hole;
+  holes := 0;
+  reported := false;
   for j: block_index_t do
     new_hole := hole_of(state, j);
     if new_hole.present then
-      matched := false;
-      next_count := 0;
-      for k: block_index_t do
-        if old_hole[k].present then
-          if old_hole[k].start = new_hole.start & old_hole[k].finish = new_hole.finish then
-            matched := true;
-            next_count := old.hole[k].count;
+      hit := false;
+      undefine target;
+      undefine target_slot;
+      for i: slot_t do
+        if i < state.used then
+          slot := (state.tail + i) % RING_SLOTS;
+          if holds(ring[slot], new_hole.start) then
+            hit := true;
+            target := ring[slot];
+            target_slot := slot;
           endif;
         endif;
       end;
-      if matched then
-        if THRESHOLD = 0 then
-          report := false;
-          if next_count < 3 then
-            next_count := next_count + 1;
-          endif;
-        elsif next_count + 1 = THRESHOLD then
-          report := true;
-          next_count := 0;
-        else
-          report := false;
-          next_count := next_count + 1;
-        endif;
-      else
-        report := true;
-        next_count := 0;
-      endif;
-      state.hole[j].reported := true;
-      state.hole[j].count := next_count;
-      cover "hole repeated after the threshold" matched & report;
 
-      -- Map a reported hole to its record in the ACK's copy
-      if report then
-        hit := false;
-        undefine target;
-        for i: slot_t do
-          if i < state.used then
-            slot := (state.tail + i) % RING_SLOTS;
-            if holds(ring[slot], new_hole.start) then
-              hit := true;
-              target := ring[slot];
-            endif;
-          endif;
-        end;
-        search.hole[reports].hit := hit;
-        if hit then
-          search.hole[reports].target := target;
+      -- Report at once, or after the hold-off for a resent record
+      report := hit;
+      if hit then
+        if flags[target_slot] then
+          report := old.holdoff = PASSED;
+          cover "hole held off" !report;
+          cover "hole repeated after the hold-off" report;
         endif;
-        reports := reports + 1;
+      endif;
+      if report then
+        state.resent[target_slot] := true;
+        reported := true;
+      endif;
+
+      -- Leave a held-off hole out of the search
+      if report | !hit then
+        search.hole[holes].hit := report;
+        if report then
+          search.hole[holes].target := target;
+        endif;
+        holes := holes + 1;
       endif;
     endif;
   end;
 
+  -- Restart the hold-off on a report
+  if reported then
+    state.holdoff := RUNNING;
+  endif;
+
+  -- Keep the timer at passed while no flag is set, because it then decides nothing
+  if !any_resent(state) then
+    state.holdoff := PASSED;
+  endif;
+
   -- Count the holes that enter the search
-  search.count := reports;
+  search.count := holes;
   search.previous_valid := false;
   undefine search.previous;
 end;
@@ -670,10 +708,9 @@ ruleset abort: boolean do
   begin
     clear state;
     undefine state.block;
-    undefine state.hole;
     undefine ring;
-    append_queue.full := false;
-    undefine append_queue.entry;
+    clear append_path;
+    undefine append_path.entry;
     config_queue.full := false;
     undefine config_queue.close;
     undefine config_queue.initial;
@@ -697,51 +734,84 @@ ruleset abort: boolean do
     end;
     buffer_count := 0;
     peer.cumulative_ack := 0;
+    peer.ack_due := false;
     host.phase := CLOSED;
     host.abort := abort;
     normalize();
   end;
 end;
 
--- Host opens the connection
-rule "host requests open"
-  host.phase = CLOSED & !config_queue.full
-==>
+-- Mark the append that a close or open passes
+procedure mark_append();
 begin
-  framer.partial := false;
-  undefine framer.command;
-  peer.cumulative_ack := framer.next;
-  for s: sequence_t do
-    peer.received[s] := false;
-  end;
-  config_queue.full := true;
-  config_queue.close := false;
-  config_queue.initial := framer.next;
-  host.phase := OPENING;
-  normalize();
+  if STALE_MARKING & append_path.full then
+    append_path.stale := true;
+  endif;
 end;
 
--- Host closes the connection
-rule "host requests close"
-  host.phase = OPEN & !config_queue.full & (host.abort | buffer_count = 0)
-==>
-begin
-  config_queue.full := true;
-  config_queue.close := true;
-  undefine config_queue.initial;
-  host.phase := CLOSING;
-  normalize();
+-- A close or open finds the append held in the West registers (west) or in the
+-- slice's queue. The West registers are marked at once and the queue when the
+-- word issues, so the choice stands for a stall of any length.
+ruleset west: boolean do
+
+  -- Host opens the connection
+  rule "host requests open"
+    host.phase = CLOSED & !config_queue.full & (west -> append_path.full)
+  ==>
+  begin
+    framer.partial := false;
+    undefine framer.command;
+    peer.cumulative_ack := framer.next;
+    for s: sequence_t do
+      peer.received[s] := false;
+    end;
+    peer.ack_due := false;
+    config_queue.full := true;
+    config_queue.close := false;
+    config_queue.initial := framer.next;
+    if west then
+      mark_append();
+    endif;
+    host.phase := OPENING;
+    normalize();
+  end;
+
+  -- Host closes the connection
+  rule "host requests close"
+    host.phase = OPEN & !config_queue.full & (host.abort | buffer_count = 0)
+    & (west -> append_path.full)
+  ==>
+  begin
+    cover "close accepted with an append in the West registers" west;
+    config_queue.full := true;
+    config_queue.close := true;
+    undefine config_queue.initial;
+    if west then
+      mark_append();
+    endif;
+    host.phase := CLOSING;
+    normalize();
+  end;
 end;
 
 -- Engine takes an open or close
 rule "engine takes a configuration word"
   config_queue.full & completion_queue.count < COMPLETION_DEPTH
 ==>
+var waiting: boolean;
 begin
+  waiting := append_path.full & state.open & state.used = RING_SLOTS;
+  if waiting then
+    waiting := later(record_end(append_path.entry), state.cumulative_ack);
+  endif;
   clear state;
   undefine state.block;
-  undefine state.hole;
   undefine ring;
+
+  -- Mark the append in the slice's queue
+  mark_append();
+  cover "close or open passes a waiting append"
+    append_path.full & append_path.stale & waiting;
   if config_queue.close then
     push_completion(CLOSE_RESPONSE, 0);
   else
@@ -758,7 +828,7 @@ end;
 -- Framer sends a PDU and appends its record
 ruleset length: length_t; last: boolean; mask: mask_t do
   rule "framer sends a PDU"
-    host.phase = OPEN & !append_queue.full & buffer_count < BUFFERS
+    host.phase = OPEN & !append_path.full & buffer_count < BUFFERS
     & (length = 1 | length = LENGTH_MAX) & mask_fits(mask, length)
     & distance(advance(framer.next, length), window_base()) <= WINDOW
     & ((buffer_count = BUFFERS - 1
@@ -787,8 +857,9 @@ ruleset length: length_t; last: boolean; mask: mask_t do
       framer.partial := true;
     endif;
     deliver(r.start, length, mask);
-    append_queue.full := true;
-    append_queue.entry := r;
+    append_path.full := true;
+    append_path.stale := false;
+    append_path.entry := r;
     normalize();
   end;
 end;
@@ -806,15 +877,17 @@ end;
 
 -- Engine takes an append
 rule "engine takes an append"
-  append_queue.full
-  & (!state.open
-     | (!later(record_end(append_queue.entry), state.cumulative_ack) & completion_queue.count < COMPLETION_DEPTH)
-     | (later(record_end(append_queue.entry), state.cumulative_ack) & state.used < RING_SLOTS))
+  append_path.full
+  & (append_path.stale | !state.open
+     | (!later(record_end(append_path.entry), state.cumulative_ack) & completion_queue.count < COMPLETION_DEPTH)
+     | (later(record_end(append_path.entry), state.cumulative_ack) & state.used < RING_SLOTS))
 ==>
 var r: record_t;
 begin
-  r := append_queue.entry;
-  if !state.open then
+  r := append_path.entry;
+  if append_path.stale then
+    cover "stale append dropped while open" state.open;
+  elsif !state.open then
     -- dropped as an append of a closed connection
   elsif !later(record_end(r), state.cumulative_ack) then
     cover "append covered on arrival" r.last;
@@ -825,22 +898,15 @@ begin
     ring[(state.tail + state.used) % RING_SLOTS] := r;
     state.used := state.used + 1;
   endif;
-  append_queue.full := false;
-  undefine append_queue.entry;
-
-  -- Release a close response that waited for this append
-  for i: 0..COMPLETION_DEPTH-1 do
-    if i < completion_queue.count then
-      completion_queue.entry[i].append_wait := false;
-    endif;
-  end;
+  clear append_path;
+  undefine append_path.entry;
   normalize();
 end;
 
 -- Peer sends an ACK with none, one or two of its lowest received runs
 ruleset first: run_t; second: run_t do
   rule "peer sends an ACK"
-    host.phase != CLOSED & search.count = 0
+    host.phase != CLOSED & (peer.ack_due | probe_allowed()) & search.count = 0
     & completion_queue.count + RING_SLOTS <= COMPLETION_DEPTH
     & (first = 0 | first = 1) & (second = 0 | second = 2) & (first = 0 -> second = 0)
     & first <= peer_run_count() & second <= peer_run_count()
@@ -860,9 +926,18 @@ ruleset first: run_t; second: run_t do
       b := peer_run(second);
       count := 2;
     endif;
+    peer.ack_due := false;
     take_ack(peer.cumulative_ack, count, a, b);
     normalize();
   end;
+end;
+
+-- Hold-off ends after HOLDOFF ticks, which may be any time
+rule "hold-off ends"
+  state.open & state.holdoff = RUNNING
+==>
+begin
+  state.holdoff := PASSED;
 end;
 
 -- Search maps the next hole
@@ -1018,6 +1093,14 @@ invariant "blocks at or after the cumulative ACK"
   | state.block[0].left = state.cumulative_ack
   | later(state.block[0].left, state.cumulative_ack);
 
+invariant "resent flags only on live slots"
+  forall k: slot_t do
+    state.resent[k] -> live_slot(state, k)
+  end;
+
+invariant "hold-off running only with a resent record"
+  state.holdoff = RUNNING -> any_resent(state);
+
 invariant "engine never ahead of the peer"
   !state.open | host.phase = CLOSED
   | state.cumulative_ack = peer.cumulative_ack
@@ -1025,8 +1108,8 @@ invariant "engine never ahead of the peer"
 
 -- Scenarios that must be reached
 cover "ninth append waits"
-  append_queue.full & state.open & state.used = RING_SLOTS
-  & later(record_end(append_queue.entry), state.cumulative_ack);
+  append_path.full & state.open & state.used = RING_SLOTS
+  & later(record_end(append_path.entry), state.cumulative_ack);
 
 cover "completion held by the fence"
   completion_queue.count > 0 & completion_queue.entry[0].kind = COMPLETION
@@ -1043,6 +1126,6 @@ cover "sequence wraps with records live"
 -- No stuck connection, checked with a host that closes only an idle connection
 liveness "every command completes and every close is answered"
   host.abort
-  | (append_queue.full = false & config_queue.full = false & search.count = 0
+  | (!append_path.full & !config_queue.full & search.count = 0
      & resend_queue.count = 0 & completion_queue.count = 0 & buffer_count = 0
      & (host.phase = OPEN | host.phase = CLOSED));

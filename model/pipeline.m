@@ -3,13 +3,14 @@
 const
   RING_SLOTS: 2;
   PDUS: 3;
-  THRESHOLD: 2;
   ACK_DEPTH: 1;
 
-  -- Without the interlock an operation reads a stale state word, and without
-  -- the retry on open or close a waiting append of a closed connection sticks
+  -- Without the interlock an operation reads a stale state word, without the
+  -- retry on open or close a waiting append of a closed connection sticks, and
+  -- without the check forwarding the next operation takes unchecked hold-off fields
   INTERLOCK: true;
   RETRY_ON_CONFIG: true;
+  CHECK_FORWARDING: true;
 
 type
   connection_t: scalarset(2);
@@ -20,9 +21,12 @@ type
   kind_t: enum { ACK, APPEND, OPEN, CLOSE };
   host_phase_t: enum { IDLE, OPENING, ACTIVE, CLOSING, DONE };
 
-  hole_state_t: record
-    reported: boolean;
-    count: 0..THRESHOLD-1;
+  -- Time since the connection's last resend against HOLDOFF
+  holdoff_t: enum { PASSED, RUNNING };
+
+  holdoff_fields_t: record
+    resent: array[slot_t] of boolean;
+    holdoff: holdoff_t;
   end;
 
   -- One SACK block, a ring of two records and cumulative ACKs in PDUs
@@ -32,7 +36,7 @@ type
     tail: slot_t;
     used: 0..RING_SLOTS;
     block_count: 0..1;
-    hole: hole_state_t;
+    fields: holdoff_fields_t;
   end;
 
   block_t: record
@@ -44,7 +48,6 @@ type
 
   outputs_t: record
     release: mask_t;
-    report: boolean;
     wait: boolean;
     respond: boolean;
   end;
@@ -126,6 +129,9 @@ var
   end;
   host: array[connection_t] of host_phase_t;
 
+  -- PDUs that have been resent and not yet retired
+  resent_pdus: array[connection_t] of mask_t;
+
 -- Copy a ring, keeping dead slots undefined
 procedure copy_ring(var target: ring_t; source: ring_t);
 begin
@@ -155,13 +161,33 @@ begin
   endif;
 end;
 
+function has(mask: mask_t; pdu: pdu_t): boolean;
+begin
+  return (mask / bit(pdu)) % 2 = 1;
+end;
+
+function with(mask: mask_t; pdu: pdu_t): mask_t;
+begin
+  if has(mask, pdu) then
+    return mask;
+  endif;
+  return mask + bit(pdu);
+end;
+
+function without(mask: mask_t; pdu: pdu_t): mask_t;
+begin
+  if has(mask, pdu) then
+    return mask - bit(pdu);
+  endif;
+  return mask;
+end;
+
 -- Merge one operation into the state it selected
 procedure merge(operation: operation_t; state: state_word_t; sack: block_t; ring: ring_t; var result: result_t);
 var new_ack: sequence_t;
     low: sequence_t;
     high: sequence_t;
     present: boolean;
-    old_hole: boolean;
     covered: 0..RING_SLOTS;
     stop: boolean;
     slot: slot_t;
@@ -184,14 +210,12 @@ begin
   result.write_sack := false;
   result.write_record := false;
   result.outputs.release := 0;
-  result.outputs.report := false;
   result.outputs.wait := false;
   result.outputs.respond := false;
 
   switch operation.kind
   case OPEN, CLOSE:
     clear result.state;
-    undefine result.state.hole;
     result.state.open := operation.kind = OPEN;
     undefine result.sack;
     undefine result.ring;
@@ -285,49 +309,90 @@ begin
     end;
     result.state.tail := (state.tail + covered) % RING_SLOTS;
     result.state.used := state.used - covered;
-
-    -- Form the hole and decide its report
-    old_hole := state.block_count = 1;
-    if old_hole then
-      old_hole := sack.left != state.cumulative_ack;
-    endif;
-    undefine result.state.hole;
-    if present & low != new_ack then
-      if old_hole & sack.left = low & state.cumulative_ack = new_ack then
-        if state.hole.count + 1 = THRESHOLD then
-          result.outputs.report := true;
-          result.state.hole.count := 0;
-        else
-          result.state.hole.count := state.hole.count + 1;
-        endif;
-      else
-        result.outputs.report := true;
-        result.state.hole.count := 0;
-      endif;
-      result.state.hole.reported := true;
-    endif;
   endswitch;
 end;
 
+-- Hold-off check, one cycle after merge 2
+procedure check_holdoff(operation: operation_t; var state: state_word_t; sack: block_t;
+                        ring: ring_t; var report: boolean; var target: pdu_t);
+var slot: slot_t;
+    target_slot: slot_t;
+    hit: boolean;
+    live: array[slot_t] of boolean;
+begin
+  report := false;
+  undefine target;
+  if operation.kind != ACK | !state.open then
+    return;
+  endif;
+
+  -- Clear the flags of freed slots
+  for k: slot_t do
+    live[k] := false;
+  end;
+  for i: slot_t do
+    if i < state.used then
+      live[(state.tail + i) % RING_SLOTS] := true;
+    endif;
+  end;
+  for k: slot_t do
+    if !live[k] then
+      state.fields.resent[k] := false;
+    endif;
+  end;
+
+  -- Map the hole to the live record that holds its first byte
+  hit := false;
+  if state.block_count = 1 then
+    if sack.left != state.cumulative_ack then
+      for i: slot_t do
+        if i < state.used then
+          slot := (state.tail + i) % RING_SLOTS;
+          if ring[slot] = state.cumulative_ack then
+            hit := true;
+            target := ring[slot];
+            target_slot := slot;
+          endif;
+        endif;
+      end;
+    endif;
+  endif;
+
+  -- Report at once, or after the hold-off for a resent record
+  if hit then
+    report := !state.fields.resent[target_slot] | state.fields.holdoff = PASSED;
+    if report then
+      state.fields.resent[target_slot] := true;
+      state.fields.holdoff := RUNNING;
+    endif;
+  endif;
+
+  -- Keep the timer at passed while no flag is set, because it then decides nothing
+  if !(exists k: slot_t do state.fields.resent[k] end) then
+    state.fields.holdoff := PASSED;
+  endif;
+end;
+
 -- Compare two state words field by field
+function same_merge_fields(a: state_word_t; b: state_word_t): boolean;
+begin
+  return a.open = b.open & a.cumulative_ack = b.cumulative_ack & a.tail = b.tail
+         & a.used = b.used & a.block_count = b.block_count;
+end;
+
+function same_fields(a: holdoff_fields_t; b: holdoff_fields_t): boolean;
+begin
+  return a.holdoff = b.holdoff & forall k: slot_t do a.resent[k] = b.resent[k] end;
+end;
+
 function same_state(a: state_word_t; b: state_word_t): boolean;
 begin
-  if a.open != b.open | a.cumulative_ack != b.cumulative_ack | a.tail != b.tail
-     | a.used != b.used | a.block_count != b.block_count then
-    return false;
-  endif;
-  if isundefined(a.hole.reported) != isundefined(b.hole.reported) then
-    return false;
-  endif;
-  if !isundefined(a.hole.reported) then
-    return a.hole.count = b.hole.count;
-  endif;
-  return true;
+  return same_merge_fields(a, b) & same_fields(a.fields, b.fields);
 end;
 
 function same_outputs(a: outputs_t; b: outputs_t): boolean;
 begin
-  return a.release = b.release & a.report = b.report & a.wait = b.wait & a.respond = b.respond;
+  return a.release = b.release & a.wait = b.wait & a.respond = b.respond;
 end;
 
 -- Check a merge result against the reference
@@ -336,8 +401,13 @@ var c: connection_t;
     slot: slot_t;
 begin
   c := operation.connection;
-  if !same_state(result.state, reference_state[c]) then
+  if !same_merge_fields(result.state, reference_state[c]) then
     error "operation saw a stale state word";
+  endif;
+  if operation.kind = ACK | operation.kind = APPEND then
+    if !same_fields(result.state.fields, reference_state[c].fields) then
+      error "operation took stale resent flags or stamp";
+    endif;
   endif;
   if result.state.block_count = 1 then
     if result.sack.left != reference_sack[c].left | result.sack.right != reference_sack[c].right then
@@ -374,18 +444,23 @@ begin
   end;
 end;
 
--- Issue one queued operation, applying it to the reference in issue order
+-- Issue one queued operation, applying it to the reference in issue order. The
+-- reference keeps the hold-off fields of the last checked operation, because the
+-- check runs at the time of the pipeline's check and not at issue.
 procedure issue(operation: operation_t);
 var c: connection_t;
     result: result_t;
     issued: operation_t;
+    fields: holdoff_fields_t;
 begin
   c := operation.connection;
   merge(operation, reference_state[c], reference_sack[c], reference_ring[c], result);
   issued := operation;
   issued.expected := result.outputs;
   issue_register := issued;
+  fields := reference_state[c].fields;
   reference_state[c] := result.state;
+  reference_state[c].fields := fields;
   reference_sack[c] := result.sack;
   copy_ring(reference_ring[c], result.ring);
 end;
@@ -413,12 +488,46 @@ begin
          | retries(merge1_register.operation, c);
 end;
 
+-- Hold a report against the rule in PDUs
+procedure check_report(c: connection_t; operation: operation_t; input: holdoff_t;
+                       state: state_word_t; report: boolean; target: pdu_t);
+begin
+  if !state.open then
+    resent_pdus[c] := 0;
+    return;
+  endif;
+  if operation.kind != ACK then
+    return;
+  endif;
+
+  if !isundefined(target) then
+    if report then
+      if has(resent_pdus[c], target) & input = RUNNING then
+        error "PDU resent again within its hold-off";
+      endif;
+      cover "hole repeated after the hold-off" has(resent_pdus[c], target);
+      resent_pdus[c] := with(resent_pdus[c], target);
+    else
+      cover "hole held off" true;
+      if !has(resent_pdus[c], target) then
+        error "hole held off in a PDU that was never resent";
+      endif;
+    endif;
+  endif;
+
+  -- Forget PDUs that have retired
+  for p: pdu_t do
+    if p < state.cumulative_ack then
+      resent_pdus[c] := without(resent_pdus[c], p);
+    endif;
+  end;
+end;
+
 -- Start after the reset sweep, every connection closed
 startstate "swept"
 begin
   for c: connection_t do
     clear state_memory[c];
-    undefine state_memory[c].hole;
     undefine sack_memory[c];
     undefine record_memory[c];
     reference_state[c] := state_memory[c];
@@ -430,6 +539,7 @@ begin
     peer[c].block_valid := false;
     undefine peer[c].block;
     host[c] := IDLE;
+    resent_pdus[c] := 0;
   end;
   odd_cycle := true;
   clear_operation(issue_register);
@@ -447,7 +557,7 @@ begin
   config_queue.full := false;
 end;
 
--- Odd cycle: write-back, merge 1 and issue
+-- Odd cycle: hold-off check, write-back, merge 1 and issue
 ruleset choice: 0..3 do
   rule "odd cycle"
     odd_cycle
@@ -461,11 +571,29 @@ ruleset choice: 0..3 do
       operation: operation_t;
       forward: boolean;
       result: result_t;
+      checked: state_word_t;
+      check_register: holdoff_fields_t;
+      report: boolean;
+      target: pdu_t;
+      selected: state_word_t;
   begin
-    -- Write back the merge 2 register
+    -- The check register is loaded at the end of this cycle and read by the next
+    -- operation's merge 2, which this step computes too
+    undefine check_register;
     if merge2_register.operation.valid & !merge2_register.written then
       c := merge2_register.operation.connection;
-      state_memory[c] := merge2_register.result.state;
+
+      -- Check the hold-off of the operation in merge 2
+      checked := merge2_register.result.state;
+      check_holdoff(merge2_register.operation, checked, merge2_register.result.sack,
+                    merge2_register.result.ring, report, target);
+      check_report(c, merge2_register.operation, merge2_register.result.state.fields.holdoff,
+                   checked, report, target);
+      reference_state[c].fields := checked.fields;
+      check_register := checked.fields;
+
+      -- Write back the checked word
+      state_memory[c] := checked;
       if merge2_register.result.write_sack then
         sack_memory[c] := merge2_register.result.sack;
       endif;
@@ -483,8 +611,12 @@ ruleset choice: 0..3 do
                  & merge2_register.operation.connection = operation.connection
                  & merge2_register.operation.kind = ACK;
       if forward then
-        merge(operation, merge2_register.result.state, merge2_register.result.sack,
-              merge2_register.result.ring, result);
+        selected := merge2_register.result.state;
+        if CHECK_FORWARDING then
+          selected.fields := check_register;
+        endif;
+        cover "append forwarded from an ACK" operation.kind = APPEND;
+        merge(operation, selected, merge2_register.result.sack, merge2_register.result.ring, result);
       else
         merge(operation, read_register.state, read_register.sack, read_register.ring, result);
       endif;
@@ -694,6 +826,32 @@ ruleset c: connection_t do
   end;
 end;
 
+-- Hold-off ends after HOLDOFF ticks, for every copy of the connection's stamp
+ruleset c: connection_t do
+  rule "hold-off ends"
+    odd_cycle & reference_state[c].fields.holdoff = RUNNING
+  ==>
+  begin
+    reference_state[c].fields.holdoff := PASSED;
+    state_memory[c].fields.holdoff := PASSED;
+    if read_register.operation.valid then
+      if read_register.operation.connection = c then
+        read_register.state.fields.holdoff := PASSED;
+      endif;
+    endif;
+    if merge1_register.operation.valid then
+      if merge1_register.operation.connection = c then
+        merge1_register.result.state.fields.holdoff := PASSED;
+      endif;
+    endif;
+    if merge2_register.operation.valid then
+      if merge2_register.operation.connection = c then
+        merge2_register.result.state.fields.holdoff := PASSED;
+      endif;
+    endif;
+  end;
+end;
+
 -- Memory matches the reference once written back
 invariant "memory written back once the pipeline drains"
   forall c: connection_t do
@@ -707,6 +865,14 @@ invariant "waiting append has a full ring or a retry coming"
   | retry_in_pipeline(append_queue.entry.connection)
   | (reference_state[append_queue.entry.connection].open
      & reference_state[append_queue.entry.connection].used = RING_SLOTS);
+
+invariant "resent flags only on live slots"
+  forall c: connection_t do
+    forall k: slot_t do
+      state_memory[c].fields.resent[k]
+      -> exists i: slot_t do i < state_memory[c].used & (state_memory[c].tail + i) % RING_SLOTS = k end
+    end
+  end;
 
 cover "ACK forwarded from an ACK"
   read_register.operation.valid & read_register.operation.kind = ACK

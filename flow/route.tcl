@@ -8,6 +8,55 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_wire_rc -clock -layer M5
 
+# Hang each clock gate's test enable on the nearest leaf of the scan_en tree. The tree
+# is built at placement and the clock tree builder moves the gates afterwards, up to
+# 130 um from their leaf, which gave one leaf 320 ps of slew.
+set leaves {}
+foreach {inst net} [scan_enable_tree] {
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  set old [$iterm getNet]
+  if {$old eq "NULL" || ![string match scan_en* [$old getName]]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    if {$net ne $old && [llength [$net getITerms]] > 24} continue
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne "" && $best ne $old} {
+    set old_kept [$old isDoNotTouch]
+    set best_kept [$best isDoNotTouch]
+    $old setDoNotTouch 0
+    $best setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $best
+    $old setDoNotTouch $old_kept
+    $best setDoNotTouch $best_kept
+    incr gates_moved
+  }
+}
+puts "route: $gates_moved clock gate test enables moved to their nearest scan_en leaf"
+
 # Route globally on M2 to M7, which stops on overflow
 with_output_to_variable route_log {
   global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose

@@ -10,7 +10,7 @@ BUILD := build
 MACRO_COUNT := 22
 MAX_UTILIZATION := 72
 
-.PHONY: all lint bench ci early check-floorplan signoff-function signoff handoff help
+.PHONY: all lint bench ci ci-parts early check-floorplan signoff-function signoff handoff help
 
 all: place
 
@@ -28,7 +28,7 @@ help:
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
 	@echo "make cts|route|eco|final   the layout flow on to the GDS and the timing at SS and FF; eco repairs what routing left"
 	@echo "make handoff           every hand-off view of the final layout, with its manifest"
-	@echo "make signoff           the own checks of the routed layout, then the whole sign-off"
+	@echo "make signoff           the own checks of the routed layout, then the whole sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
 	@echo "make equiv-synth|equiv-routed   prove the synthesized or routed netlist equal to the RTL"
 	@echo "make ci                what CI runs"
 
@@ -72,13 +72,17 @@ scan-placed: $(FLOW_BUILD)/place.odb
 # timing at SS and FF, sign-off's early checks, the own checks of both layouts, and the
 # equivalence of the synthesized and routed netlists with the RTL
 ci: THREADS := 8
-ci: lint fourstate stale signoff-function place early check-floorplan scan-placed final
+ci:
+	@$(MAKE) --no-print-directory -j 2 ci-parts
 	$(call own_check,scan-routed,scan_shift)
 	$(call own_check,clock-routed,clock_report)
 	$(call own_check,cells-routed,check_cells)
 	@$(MAKE) --no-print-directory equiv-synth
 	@$(MAKE) --no-print-directory equiv-routed
 	@echo "ci: passed"
+
+# Run the source checks beside the flow, two jobs at a time, to keep CI short
+ci-parts: lint fourstate stale signoff-function place early check-floorplan scan-placed final
 
 # Run the own checks of the routed layout, then the whole sign-off of the files that
 # signoff/bromo_rte.toml names
@@ -87,7 +91,7 @@ signoff: final
 	$(call own_check,fourstate,fourstate)
 	$(call own_check,clock-routed,clock_report)
 	$(call own_check,cells-routed,check_cells)
-	@signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/full
+	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 # Write the hand-off views and copies of the routed block
 handoff: $(FLOW_HANDOFF)

@@ -52,9 +52,25 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Count the failing endpoints and limit violations of a timing state
+# List the input ports whose net reaches anything but one buffer. Repair during
+# timing-driven placement can take a port buffer out before placement marks the
+# port buffers dont_touch.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    set sinks [$net getITerms]
+    if {[llength $sinks] == 0} continue
+    if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} continue
+    lappend ports $bterm
+  }
+  return $ports
+}
+
+# Count the failing endpoints, limit violations and unbuffered ports of a timing state
 proc failures {state} {
-  set count 0
+  set count [llength [unbuffered_ports]]
   foreach key {setup_ends hold_ends slew capacitance fanout} {
     incr count [dict get $state $key]
   }
@@ -114,6 +130,9 @@ proc note_changes {added resized removed rerouted markers} {
 read_extraction eco_before
 source constraints/bromo_rte.sdc
 set before [timing_state before]
+foreach bterm [unbuffered_ports] {
+  puts "eco: before, port [$bterm getName] reaches logic with no buffer"
+}
 
 # Save the layout unchanged when nothing fails, and count the router's violations in it
 if {[failures $before] == 0} {
@@ -165,6 +184,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   repair_design
   repair_timing -setup -setup_margin 5 -skip_placing_again
   repair_timing -hold -hold_margin 10 -hold_missed_only -skip_placing_again
+
+  # Put a buffer back between each such port and its logic, beside the port
+  foreach bterm [unbuffered_ports] {
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net
+    puts "eco: pass $pass, buffer put back on port [$bterm getName]"
+  }
 
   # Legalize only new, resized and moved cells, with the others locked in place
   set locked {}

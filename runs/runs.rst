@@ -227,3 +227,99 @@ folder.
      - 
      - 21,306
      - signoff_full2
+   * - synth-5
+     - fd59d8b
+     - synthesis
+     - 119,138
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,221 (synthesized)
+     - rtl_after_freeze
+   * - route-5a
+     - fd59d8b, flow cb627a7
+     - clock tree
+     - 144,755
+     - -140.5
+     - -40.2
+     - +0.9 (FF)
+     - 
+     - 
+     - 
+     - 22,092
+     - route5; stopped after the clock tree
+   * - route-5b
+     - 98a4062
+     - route
+     - 157,041
+     - -20.6
+     - -1.20
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 66.6%
+     - 23,345
+     - route5, eco_first
+   * - eco-5b
+     - route-5b
+     - ECO
+     - 157,070
+     - -16.8
+     - -0.93
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 
+     - 23,346
+     - eco_first; failed on setup, as it should
+   * - route-5
+     - 56c209e, flow ce93788
+     - route
+     - 149,590
+     - +13.3
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 65.8%
+     - 22,649
+     - route5
+   * - pre5
+     - route-5, ce93788
+     - sign-off, 18 checks
+     - 
+     - slack +12.3
+     - 
+     - slack +4.2 (FF)
+     - 
+     - drc pass
+     - 
+     - 22,649
+     - route5; electrical failed on two port buffers
+   * - eco-5
+     - route-5, flow 399f077
+     - ECO, final
+     - 149,636
+     - +4.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 65.8%
+     - 22,654
+     - route5; final layout
+   * - function6
+     - 8e34d44
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 12 of 12, coverage pass; route5

@@ -102,10 +102,10 @@ sign-off, and they will be replaced by those of the release run.
 ================================================  ===================  ===================  =======
 Figure                                            SS                   FF                   Run
 ================================================  ===================  ===================  =======
-insertion from the pin to every sink              302.6 to 340.8 ps    198.5 to 227.3 ps    route-4
-skew with the memory clock pins as sinks          38.3 ps              28.8 ps              route-4
-mean register arrival (budget reference)          300.3 ps             202.4 ps             full-2
-largest gap of a port register from that mean     13.5 ps              9.7 ps               full-2
+insertion from the pin to every sink              323.6 to 365.2 ps    215.5 to 250.0 ps    route-5
+skew with the memory clock pins as sinks          41.7 ps              34.5 ps              route-5
+mean register arrival (budget reference)          324.8 ps             220.4 ps             pre5
+largest gap of a port register from that mean     17.7 ps              10.5 ps              pre5
 ================================================  ===================  ===================  =======
 
 The insertion and skew come from the project's clock report, which reads the late
@@ -170,7 +170,8 @@ static IR drop in the block, VDD               1.11%              full-2
 static IR drop in the block, VSS               0.97%              full-2
 =============================================  =================  ======
 
-The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
+The power and drop figures are of the frozen RTL's layout route-4 and will be replaced
+by the whole sign-off of the final layout. The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
 macro to what the memories' Liberty states, 106 mW for the 22 macros, so the power and
 the drop are estimates. The drop was computed with ideal supplies at every M9 strap,
 against the specification's limit of 3% per rail at TT. Drops at the two levels add, so
@@ -180,8 +181,9 @@ VDD and 2.0% on VSS.
 Timing margin
 -------------
 
-The block's sign-off (run full-2) left +17.1 ps of setup slack at SS and +7.3 ps of
-hold slack at FF. On this kit flat timing at the top has read a block's internal hold
+Sign-off's timing of route-5 (run pre5, before the ECO that put back six port buffers)
+left +12.3 ps of setup slack at SS and +4.2 ps of hold slack at FF; the flow reads
++4.8 ps and +10.1 ps on the final layout eco-5. On this kit flat timing at the top has read a block's internal hold
 4 to 6 ps worse than the block alone, so keep at least 6 ps of hold margin at the top
 on every path through the block's ports. If you time the chip flat, expect the block's
 own worst hold to read as low as about 1 ps.

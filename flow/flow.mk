@@ -48,6 +48,10 @@ $(eval $(call content_stamp,image,$(FLOW_BUILD)/place.odb flow/image.tcl))
 $(eval $(call content_stamp,image_final,$(FLOW_BUILD)/final/bromo_rte.def flow/image.tcl))
 $(eval $(call content_stamp,image_units,$(FLOW_BUILD)/final/bromo_rte.def scripts/unit_picture.py))
 
+# The placement stage writes its DEF beside its database
+$(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
+	@test -s $@
+
 # Report the placed layout
 $(FLOW_BUILD)/reports/place.rpt: $(FLOW_BUILD)/stamps/report.sum
 	@mkdir -p $(@D)

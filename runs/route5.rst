@@ -111,6 +111,6 @@ A partial sign-off (``--only``, 18 checks, run pre5) judged route-5 before the E
    figures: setup_slack_ns=0.012312 hold_slack_ns=0.004194 cell_area_um2=22649
 
 The ECO output (eco-5) has not been through sign-off. The function checks ran apart
-(run function6: lock, design, bench 12 of 12, coverage; mutants in the run's own
-record when it finishes). No whole sign-off of route-5 has run, so runs/signoff.csv
+(run function6: bench 12 of 12, coverage, mutants 27 of 30 and 18 of 20, record
+function6). No whole sign-off of route-5 has run, so runs/signoff.csv
 still holds full-2's figures.

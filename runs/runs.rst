@@ -322,4 +322,4 @@ folder.
      - 
      - 
      - 
-     - bench 12 of 12, coverage pass; route5
+     - bench 12 of 12, 99.8% of lines, 99.3% of branches, 27 of 30 and 18 of 20 caught; function6

@@ -53,8 +53,8 @@ view are estimates.
 | `holes_per_cycle` | at least 1.0 | 1.0 | function6 |
 | `resend_bytes_per_cycle` | at least 32 | 32 | function6 |
 | `ack_to_resend_cycles` | at most 16 | 14 | function6 |
-| mutants caught | 26 of 30, 14 of 20 in control | see the run record of function6 | function6 |
-| coverage | 90% of lines and branches | passed | function6 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | function6 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | function6 |
 
 ## Status
 
@@ -71,9 +71,13 @@ sign-off (power, IR drop, gate-level simulation, electrical and the rest togethe
 
 Weaknesses that no check fails on:
 
-- Mutant survivors of the frozen RTL (12, 14, 95, 101) were answered in the README of
-  that run from reading the RTL and the specification; the mutant run on the changed
-  RTL and testbench is recorded in runs/ with its survivors.
+- Five mutants survive, with the bars met (record [function6](runs/function6.rst)).
+  Two (12, 14) change only the round-robin order between slices, which the interface
+  leaves free, and two of the control draw change nothing the interface defines: 95 sets
+  the merge register through reset, which only swaps the two search buffers, and 101
+  lets an open or close issue a turn early. These reasons come from reading the RTL and
+  the specification, and no proof of them was run. Survivor 27 (an order bit of merge
+  2's union starts stuck at 1) is new with the changed RTL and has no better test yet.
 - The design has two slices (512 connections, 22 macros) against the four of the first
   plan, because four slices synthesized to 213,138 cells (record synth_slice_count).
 - The hold-off repeats a lost resend only on an ACK checked after the hold-off, so the

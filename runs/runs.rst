@@ -323,3 +323,15 @@ folder.
      - 
      - 
      - bench 12 of 12, 99.8% of lines, 99.3% of branches, 27 of 30 and 18 of 20 caught; function6
+   * - ci-6
+     - 86ca6b6 (CI clone)
+     - route, ECO, final
+     - 149,636
+     - +4.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 65.8%
+     - 22,654
+     - ci: make ci passed in 21 min 29 s; final DEF identical to eco-5's

@@ -67,7 +67,9 @@ and synthesized netlists with the RTL, 18 sign-off checks on route-5 (run pre5, 
 [route5](runs/route5.rst)), whose one failure (two unbuffered ports) the ECO stage
 fixed, and sign-off's bench and coverage checks. Not yet run on eco-5: the whole
 sign-off (power, IR drop, gate-level simulation, electrical and the rest together, with
-`--record`), and the release run. `signoff/pending` is empty.
+`--record`), and the release run. `signoff/pending` is empty. CI on a clean clone of
+commit 86ca6b6 (run ci-6) passed in 21 min 29 s and rebuilt a final DEF identical to
+eco-5's.
 
 Weaknesses that no check fails on:
 

@@ -23,6 +23,7 @@ help:
 	@echo "make check-floorplan   the placed design against the floorplan and scan targets"
 	@echo "make fourstate         four-state check that no control output is unknown after reset"
 	@echo "make stale             appends held across a close and reopen are dropped"
+	@echo "make wrap              repeat hold-off across two wraps of the time base"
 	@echo "make scan-shift NETLIST=...   shift a pattern through every scan chain"
 	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
@@ -39,6 +40,7 @@ include tools/fourstate.mk
 include tools/scan.mk
 include tools/equivalence.mk
 include tools/stale.mk
+include tools/wrap.mk
 -include model/model.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -82,7 +84,7 @@ ci:
 	@echo "ci: passed"
 
 # Run the source checks beside the flow, two jobs at a time, to keep CI short
-ci-parts: lint fourstate stale signoff-function place early check-floorplan scan-placed final
+ci-parts: lint fourstate stale wrap signoff-function place early check-floorplan scan-placed final
 
 # Run the own checks of the routed layout, then the whole sign-off of the files that
 # signoff/bromo_rte.toml names

@@ -68,9 +68,18 @@ proc unbuffered_ports {} {
   return $ports
 }
 
-# Count the failing endpoints, limit violations and unbuffered ports of a timing state
+# Aim setup at SS 12 ps past zero. Sign-off's extraction gives each net of the input
+# port paths up to 1.2 fF more load than the flow's, which left rst_n to reset_pin at
+# -3.4 ps where the flow read +4.8 ps.
+set setup_margin 12
+
+# Count the failing endpoints, limit violations and unbuffered ports of a timing state,
+# and a setup slack under the margin as one more
 proc failures {state} {
   set count [llength [unbuffered_ports]]
+  if {[dict get $state setup_wns] < $::setup_margin} {
+    incr count
+  }
   foreach key {setup_ends hold_ends slew capacitance fanout} {
     incr count [dict get $state $key]
   }
@@ -176,13 +185,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 
   # Repair limits, setup, and hold with the flow's margin. Repair must not place the
-  # die again, because every moved cell costs a reroute of its nets. Setup aims 5 ps
-  # past zero, for the slower routed wires of the changed nets. Hold pads only the ends
+  # die again, because every moved cell costs a reroute of its nets. Hold pads only the ends
   # that miss the margin: by default it also pads ends that meet it narrowly, which
   # took 4,082 buffers for 46 ends.
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5 -skip_placing_again
+  repair_timing -setup -setup_margin $setup_margin -skip_placing_again
   repair_timing -hold -hold_margin 10 -hold_missed_only -skip_placing_again
 
   # Put a buffer back between each such port and its logic, beside the port

@@ -3,8 +3,9 @@ Route-5: the hold-off RTL on the frozen outline
 
 Route-5 is the routed layout of the RTL of commit 56c209e (the time hold-off and the
 stale appends, record rtl_after_freeze) on the frozen outline, built by the flow of
-commit 399f077 at eight threads, with the ECO stage (run eco-5) as its last repair. It
-took three layouts to get there.
+commit 399f077 at eight threads. The ECO stage of commit b8fe9e5 (run eco-6) is its
+last repair and gives the final layout. It took three layouts and two ECO runs to get
+there.
 
 =========  =======================================  ===================================
 Run        Change                                   Result
@@ -23,7 +24,12 @@ route-5    per-slot copies of the fresh flags,      +13.3 ps at SS and +7.5 ps a
            clock gate test enables moved to their   of slew before the gates were moved,
            nearest scan_en leaf in the route        149.5 ps after
            stage (commit ce93788)
-eco-5      port buffers put back by the ECO stage   +4.8 ps at SS, +10.1 ps at FF
+eco-5      port buffers put back by the ECO stage   +4.8 ps at SS, +10.1 ps at FF;
+                                                    sign-off -3.4 ps at SS on rst_n
+                                                    (run full-3)
+eco-6      the ECO stage aims setup at +12 ps       +11.9 ps at SS, +10.1 ps at FF;
+           (b8fe9e5)                                sign-off +4.7 ps and +4.2 ps
+                                                    (run slack7)
 =========  =======================================  ===================================
 
 The ECO stage found six input ports (``app_data[6]``, ``app_data[8]``, ``app_data[9]``,
@@ -34,18 +40,29 @@ ECO failed on two of them (``port_buffers: app_valid, cpl_ready``). The stage pu
 buffer back beside each port and repaired what that cost in two passes, with 11 cells
 added, 3 resized and 28 nets routed again, and 0 router violations.
 
+The whole sign-off of eco-5 (run full-3) then read ``rst_n`` to ``reset_pin`` at
+-3.4 ps at SS, where the flow read +4.8 ps. The path's cells had the same delays in
+both, but sign-off's extraction gave each of its nets up to 1.2 fF more load (12.0
+against 11.0 fF on the first inverter's output), and the five inverters lost 8 ps. The
+ECO stage now counts a setup slack under 12 ps at SS as a failure and repairs to that
+margin. On route-5 it again put the six port buffers back, and its second pass upsized
+four inverters of the ``rst_n`` chain (7 cells resized in all, 34 nets routed again, 0
+router violations). Sign-off's slack check on eco-6 (run slack7, ``--only
+slack,electrical``) read +4.7 ps of setup at SS and +4.2 ps of hold at FF, 36 of 36, and
+electrical passed 13 of 13.
+
 Figures
 -------
 
 ========================================  ==================  ===================
-Figure                                    Target              eco-5 (final)
+Figure                                    Target              eco-6 (final)
 ========================================  ==================  ===================
-setup WNS at SS, one corner loaded        >= 0                +4.8 ps
+setup WNS at SS, one corner loaded        >= 0                +11.9 ps
 hold WNS at FF, one corner loaded         >= 0                +10.1 ps
 router violations, overflow               0                   0, 0
 synthesized cells, registers              about 106,000       118,536, 26,919
-routed cells                                                  149,636
-standard cell area                                            22,654 um2
+routed cells                                                  149,601
+standard cell area                                            22,650 um2
 utilization with macros and taps          at most 72%         65.8%
 SLVT cells                                at most 25%         1.30%
 hold buffers                              under 7% of area    4.16%
@@ -61,41 +78,50 @@ the ECO added 11 buffers.
 The worst paths
 ---------------
 
-Setup at SS, after the ECO (``reports/final_ss_setup.rpt``):
+The paths below are sign-off's, from its slack check of eco-6 (run slack7,
+``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``). The flow's worst
+figures on the same layout are 7 ps better at SS and 6 ps better at FF.
+
+Setup at SS:
 
 .. code-block:: text
 
-   rst_n (in, 370 ps budget) -> reset_pin                            +4.8 ps
-     port buffer 59 ps, five inverters of a rebuffered chain 118 ps, capture clock 59 ps early
-   cpl_ready (in, 370 ps budget) -> u_cpl_port.out_data[56]          +7.5 ps
-     port buffer 30 ps, OR2x6 40 ps, fanout tree to 64 output registers 88 ps
-   cpl_ready (in) -> u_cpl_port (another output register)            +8.3 ps
+   rst_n (in, 370 ps budget) -> reset_pin                            +4.7 ps
+     port buffer BUFx4 (R) 59 ps, five inverters 118 ps, capture clock 58 ps before the reference
+   rst_n (in) -> north_open                                          +6.0 ps
+     the same port buffer and four inverters, then AND2x4 30 ps
+   rst_n (in) -> reset_east                                          +10.1 ps
+     the same chain as the first, into a low-Vt flop with 8 ps less setup time
 
-Both are input budgets: the port registers are clocked up to 60 ps before the mean
-register arrival that the budgets count from, and the port buffers that the ECO put
-back add 30 to 60 ps. Inside the block the worst setup paths before the ECO were the
-hold-off check's cycle 7 (``start_fresh`` to ``deferred_info``, +13.3 ps; the capture
-register through the 3-input compare to ``check_hits``, +14.2 ps), 20 logic stages with
-the capture flops clocked 38 to 52 ps earlier than the launch.
+All three are the reset input. Sign-off counts the 370 ps budget from a reference
+register whose clock arrives at 349 ps (late, with 5% derate), and the four registers
+that take ``rst_n`` (``reset_pin``, ``reset_east``, ``reset_north``, ``north_open``)
+get their clock at 291 ps (early). The port buffer is a regular-Vt cell that the
+ECO stage puts back and that repair does not resize, and the chain of five inverters
+spreads the reset to registers on the north and east sides. Every other endpoint has
+more than +12 ps.
 
-Hold at FF (``reports/final_ff_hold.rpt``):
+Hold at FF:
 
 .. code-block:: text
 
-   g_slice[0].u_slice.served[3] -> u_completion_queue.entry[1][24]   +10.1 ps
-   u_ack_ingress.held[149] -> u_ack_queue.spare_data[111]            +10.1 ps
-   u_builder.g_entry[7].stored[31] -> g_entry[8].stored[31] (SI)     +10.3 ps
+   g_slice[0].u_slice.g_capture[0].captured[68] -> g_capture[3].captured[69] (SI)   +4.2 ps
+     clock-to-output 42 ps straight into SI, capture clock 44 ps after the launch
+   g_slice[0].u_slice.sack_write_data[133] -> g_capture[3].captured[70] (SI)        +5.0 ps
+     clock-to-output 42 ps, capture clock 37 ps after the launch
+   g_slice[0].u_slice.g_search_buffer[1].g_slot[6].stored[101]
+     -> g_search_buffer[0].g_slot[6].stored[103] (SI)                               +6.8 ps
+     clock-to-output 38 ps and one hold buffer 20 ps, capture clock 52 ps after the launch
 
-These are shift paths, flop to flop on the scan chain or a queue's load, with the
-capture clock 20 to 45 ps after the launch on a gated branch. Hold repair leaves them
-at its 10 ps margin.
+These are scan shift paths, flop to flop on a chain, each between two gated branches of
+the slice's clock, where the capture flop's clock comes 37 to 52 ps after the launch flop's. Hold
+repair leaves them at its 10 ps margin by the flow's reading.
 
-To get more setup margin, the next changes would be to give the port registers their
-own clock branch balanced to the mean arrival, to keep the port buffers through
-placement's repair (dont_touch before timing-driven placement), and to split the
-hold-off check's compare over cycles 6 and 7 by comparing the candidate hole starts
-from the merge register. For hold, the gated branches of the search buffers could be
-balanced more tightly with the free branch.
+To get more setup margin, the next changes would be to place the four reset registers
+beside the ``rst_n`` pin and drive them from one low-Vt buffer, to clock them from a
+later leaf, and to give the port registers their own clock branch balanced to the
+reference. For hold, the capture and search buffers' gated branches could be balanced
+more tightly, or the chain order changed so that no shift path crosses between them.
 
 Sign-off on route-5
 -------------------
@@ -110,7 +136,6 @@ A partial sign-off (``--only``, 18 checks, run pre5) judged route-5 before the E
          fail port_buffers: 2 ports meet logic with no buffer or pad between: app_valid, cpl_ready
    figures: setup_slack_ns=0.012312 hold_slack_ns=0.004194 cell_area_um2=22649
 
-The ECO output (eco-5) has not been through sign-off. The function checks ran apart
-(run function6: bench 12 of 12, coverage, mutants 27 of 30 and 18 of 20, record
-function6). No whole sign-off of route-5 has run, so runs/signoff.csv
-still holds full-2's figures.
+The ECO output eco-5 was then judged by the whole sign-off full-3, which failed setup
+at SS on ``rst_n`` (above), and eco-6 by the slack and electrical checks of run slack7.
+The whole sign-off of eco-6 is recorded in signoff_full4.

@@ -302,15 +302,15 @@ folder.
    * - eco-5
      - route-5, flow 399f077
      - ECO, final
-     - 149,636
+     - 149,601
      - +4.8
      - 0
      - +10.1 (FF)
      - 0
      - 0
      - 65.8%
-     - 22,654
-     - route5; final layout
+     - 22,650
+     - route5; judged by full-3
    * - function6
      - 8e34d44
      - bench, coverage, mutants
@@ -326,12 +326,96 @@ folder.
    * - ci-6
      - 86ca6b6 (CI clone)
      - route, ECO, final
-     - 149,636
+     - 149,601
      - +4.8
      - 0
      - +10.1 (FF)
      - 0
      - 0
      - 65.8%
-     - 22,654
+     - 22,650
      - ci: make ci passed in 21 min 29 s; final DEF identical to eco-5's
+   * - handoff-1
+     - eabc20f (clean clone)
+     - flow, hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff; 16 views, DEF identical to eco-5's
+   * - full-3
+     - eabc20f (clean clone)
+     - whole sign-off, stopped
+     - 
+     - slack -3.4
+     - 
+     - slack +4.2 (FF)
+     - 
+     - drc pass
+     - 65.8%
+     - 22,650
+     - signoff_full4; setup failed on rst_n, 22 checks passed, stopped after 80 minutes
+   * - mutants-7
+     - 61e1607
+     - bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 12 of 12, 28 of 30 and 18 of 20 caught; survivor 27 caught by the SACK order case
+   * - ci-7
+     - 61e1607 (CI clone)
+     - route, ECO, final
+     - 149,601
+     - +4.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 65.8%
+     - 22,650
+     - ci: make ci passed in 20 min 54 s beside full-3; final DEF identical to eco-5's
+   * - eco-6
+     - route-5, flow b8fe9e5
+     - ECO, final
+     - 149,601
+     - +11.9
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 65.8%
+     - 22,650
+     - route5; final layout
+   * - slack7
+     - eco-6, b8fe9e5
+     - sign-off slack, electrical
+     - 
+     - slack +4.7
+     - 
+     - slack +4.2 (FF)
+     - 
+     - 
+     - 
+     - 
+     - route5; electrical 13 of 13
+   * - handoff-2
+     - b8fe9e5 (clean clone)
+     - flow, hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff; 16 views, DEF identical to eco-6's

@@ -4,15 +4,15 @@ bromo_rte,bench_ack_to_resend_cycles,14
 bromo_rte,bench_holes_per_cycle,1
 bromo_rte,bench_resend_bytes_per_cycle,32
 bromo_rte,bench_slice_ack_per_cycle,0.506
-bromo_rte,cell_area_um2,21305.8
+bromo_rte,cell_area_um2,22650.2
 bromo_rte,core_area_um2,79865
 bromo_rte,die_area_um2,82346.4
 bromo_rte,excepted_endpoints,0
 bromo_rte,exceptions,2
-bromo_rte,hold_slack_ns,0.007346
+bromo_rte,hold_slack_ns,0.004194
 bromo_rte,period_ns,0.678
-bromo_rte,power_mw,242.231
-bromo_rte,setup_slack_ns,0.017096
-bromo_rte,synth_cells,106045
-bromo_rte,timed_endpoints,121700
-bromo_rte,wire_length_um,1.40993e+06
+bromo_rte,power_mw,242.24
+bromo_rte,setup_slack_ns,0.004677
+bromo_rte,synth_cells,118514
+bromo_rte,timed_endpoints,114804
+bromo_rte,wire_length_um,1.54337e+06

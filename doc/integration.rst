@@ -96,16 +96,16 @@ assume 20 ps of setup and 10 ps of hold uncertainty.
 The block contains its own tree from the pin to every flip-flop and memory clock pin.
 At the top you treat ``clk`` as one sink whose insertion is the block's mean register
 arrival, and you balance the spine so that the registers next to each port see their
-clock at that time. The figures below are from the latest routed layout and its
-sign-off, and they will be replaced by those of the release run.
+clock at that time. The figures below are from the final layout eco-6 and its whole
+sign-off (run full-4).
 
 ================================================  ===================  ===================  =======
 Figure                                            SS                   FF                   Run
 ================================================  ===================  ===================  =======
-insertion from the pin to every sink              323.6 to 365.2 ps    215.5 to 250.0 ps    route-5
-skew with the memory clock pins as sinks          41.7 ps              34.5 ps              route-5
-mean register arrival (budget reference)          324.8 ps             220.4 ps             pre5
-largest gap of a port register from that mean     17.7 ps              10.5 ps              pre5
+insertion from the pin to every sink              323.7 to 365.3 ps    215.5 to 250.0 ps    eco-6
+skew with the memory clock pins as sinks          41.7 ps              34.5 ps              eco-6
+mean register arrival (budget reference)          324.9 ps             220.4 ps             full-4
+largest gap of a port register from that mean     17.7 ps              10.5 ps              full-4
 ================================================  ===================  ===================  =======
 
 The insertion and skew come from the project's clock report, which reads the late
@@ -164,14 +164,13 @@ The abstract gives each strap as a port shape of its pin.
 =============================================  =================  ======
 Figure                                         Value              Run
 =============================================  =================  ======
-power on the workload at 678 ps, TT            242.2 mW           full-2
-memories' share of that power                  196.5 mW           full-2
-static IR drop in the block, VDD               1.11%              full-2
-static IR drop in the block, VSS               0.97%              full-2
+power on the workload at 678 ps, TT            242.2 mW           full-4
+memories' share of that power                  196.6 mW           full-4
+static IR drop in the block, VDD               1.11%              full-4
+static IR drop in the block, VSS               0.97%              full-4
 =============================================  =================  ======
 
-The power and drop figures are of the frozen RTL's layout route-4 and will be replaced
-by the whole sign-off of the final layout. The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
+The figures are of the final layout eco-6. The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
 macro to what the memories' Liberty states, 106 mW for the 22 macros, so the power and
 the drop are estimates. The drop was computed with ideal supplies at every M9 strap,
 against the specification's limit of 3% per rail at TT. Drops at the two levels add, so
@@ -181,12 +180,15 @@ VDD and 2.0% on VSS.
 Timing margin
 -------------
 
-Sign-off's timing of route-5 (run pre5, before the ECO that put back six port buffers)
-left +12.3 ps of setup slack at SS and +4.2 ps of hold slack at FF; the flow reads
-+4.8 ps and +10.1 ps on the final layout eco-5. On this kit flat timing at the top has read a block's internal hold
-4 to 6 ps worse than the block alone, so keep at least 6 ps of hold margin at the top
-on every path through the block's ports. If you time the chip flat, expect the block's
-own worst hold to read as low as about 1 ps.
+Sign-off's timing of the final layout eco-6 (run full-4) left +4.7 ps of setup slack at
+SS, on the reset input, and +4.2 ps of hold slack at FF, on scan shift paths inside a
+slice (a flop's output straight into the next flop's scan input across two gated
+branches). The flow reads +11.9 ps and +10.1 ps on the same layout. On this kit flat
+timing at the top has read a block's internal hold 4 to 6 ps worse than the block
+alone. The block keeps only 4.2 ps on its worst shift paths, so a flat run of the
+chip can show them at about -2 to 0 ps of hold in shift mode, and you must then repair
+hold on them at the top or time the block by its Liberty view. Keep at least 6 ps of
+hold margin at the top on every path through the block's ports.
 
 The Liberty views were written from the functional constraints without their driving
 cells, so their arcs leave out the port driver. You set your own drivers at the top. A

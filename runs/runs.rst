@@ -358,7 +358,7 @@ folder.
      - drc pass
      - 65.8%
      - 22,650
-     - signoff_full4; setup failed on rst_n, 22 checks passed, stopped after 80 minutes
+     - signoff_full4; setup failed on rst_n, 19 checks passed, stopped after 80 minutes
    * - mutants-7
      - 61e1607
      - bench, mutants
@@ -419,3 +419,15 @@ folder.
      - 
      - 
      - handoff; 16 views, DEF identical to eco-6's
+   * - full-4
+     - b8fe9e5 (clean clone), eco-6
+     - whole sign-off
+     - 149,601
+     - slack +4.7
+     - 
+     - slack +4.2 (FF)
+     - 
+     - drc pass
+     - 65.8%
+     - 22,650
+     - signoff_full4; SIGNOFF PASS, 28 checks, 242.2 mW, IR 1.11%

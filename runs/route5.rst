@@ -67,13 +67,13 @@ utilization with macros and taps          at most 72%         65.8%
 SLVT cells                                at most 25%         1.30%
 hold buffers                              under 7% of area    4.16%
 scan enable slew at SS                    at most 320 ps      149.5 ps
-clock insertion at SS / FF                at most 380 ps      365.2 / 250.0 ps
+clock insertion at SS / FF                at most 380 ps      365.3 / 250.0 ps
 clock skew with macro pins at SS / FF     at most 60 ps       41.7 / 34.5 ps
 ========================================  ==================  ===================
 
-The clock figures come from the own clock report per sink group on route-5 before the
-ECO, which changed no clock net. The cell mix is from the own cell check of route-5;
-the ECO added 11 buffers.
+The clock and cell figures come from the own clock report per sink group and the own
+cell check of eco-6, which make signoff ran in run full-4. The ECO changed no clock
+net, and its latest sink reads 0.1 ps later than on route-5.
 
 The worst paths
 ---------------

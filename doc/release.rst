@@ -1,0 +1,164 @@
+Bromo-RTE release 1.0
+=====================
+
+Bromo-RTE is the NVMe/TCP PDU-aligned retransmit engine of a storage target NIC, one
+block per 400GbE port. It keeps the cumulative ACK, four SACK blocks and eight
+outstanding PDU records for each connection, resends the whole PDU that holds the first
+missing byte of each hole from host memory with fresh CRC32C digests, and releases a
+command's completion once the peer has acknowledged the data digest of its last PDU.
+Release 1.0 is the flat ASAP7 block ``bromo_rte`` at 1.475 GHz (678 ps) at SS 0.63 V
+100 C, built with two slices for 512 connections and 22 SRAM macros.
+
+The release is prepared at commit b8fe9e5, whose whole sign-off passed (run full-4).
+The release run, ``signoff run signoff/bromo_rte.toml --release`` on that commit, has
+not run yet. Until it passes, this page describes a release candidate, and its figures
+are those of full-4.
+
+Contents
+--------
+
+The release is one commit of the repository, given in the figures below, and the views
+that ``make handoff`` builds from it.
+
+=====================  ==============================================================
+Part                   Contents
+=====================  ==============================================================
+RTL                    SystemVerilog, one module per file, ``NUM_SLICES = 2``
+verification           testbench, reference model, the project's memory and clock gate
+                       models, the four-state reset check, the scan shift simulation,
+                       the stale append and time base wrap simulations and the two
+                       Murphi models
+constraints            the ``func`` and ``shift`` modes
+layout flow            setup, floorplan, macros, pins, power grid, scan, placement,
+                       clock tree, routing, ECO, final and hand-off scripts
+sign-off               configuration, locked limits and the list of open items
+documents              plan, interface, integration notes, design review, protocol
+                       models and this page
+run records            the run table and a record of each run that decided something
+=====================  ==============================================================
+
+Two changes came after the RTL freeze and are in this release. A resent PDU is now held
+off by time, with the HOLDOFF register, in place of the count of ACKs (design review,
+R17). An append that a close or an open of its connection leaves behind is now marked
+stale and dropped, so it can no longer land in a connection that is opened later
+(counterexample M3 of the protocol models, design review R21 and R29). The Bromo-RTE
+interface page gives both rules in its sections Repeat hold-off and Appends.
+
+Hand-off views
+--------------
+
+The views are GDS, LEF, Liberty at SS, TT and FF, the routed netlist and its copy with
+supply pins, DEF, SPEF at each corner, SDC of each mode, the pin order table, the clock
+report per sink group at SS and FF, and a manifest. The Bromo-RTE integration notes
+list each view with its use in the section Hand-off views. None is committed, and
+``make handoff`` builds them into ``build/bromo_rte/handoff``. Run handoff-2 built them
+from a clean checkout of commit b8fe9e5.
+
+Known limits
+------------
+
+**Two slices.** The block has two slices, 512 connections and 22 macros, against the
+four slices, 1,024 connections and 44 macros of the first plan. Four slices synthesized
+to 213,138 cells, above the locked ceiling of 160,000 and above the size that sign-off
+fits in one level on the build machine. Two slices are the count nearest the planned
+80,000 cells within the accepted range of 2 to 4. Connections from 512 up are not
+present, and their words are dropped and counted in DROP_CONNECTION.
+
+**Typical-only memory view.** The kit's memories have only a typical timing view, which
+sign-off derates by 10% at every corner. The slack of every path that starts or ends at
+a memory, the power and the static IR drop rest on that view and are estimates. The kit
+has no layout for the memories either, so the GDS holds them as empty cells, and DRC
+and LVS did not see inside them.
+
+**Mutant survivors.** Four mutants survive sign-off's mutant check of the release RTL,
+with the bars met (28 of 30 and 18 of 20). Two of the full draw (12 and 14) change only
+the round-robin order between slices. Two of the control draw change nothing that the
+interface defines. Mutant 95 sets the merge register through reset, which only swaps
+the two search buffers, and mutant 101 lets an open or close issue a turn early, an
+order that the interface leaves free. These reasons come from reading the RTL and the
+specification, and no proof of them was run.
+
+**Probe duty of the hold-off.** The engine repeats a lost resend only on an ACK that is
+checked after the hold-off, and it has no timer of its own. A lost resend that draws no
+further ACK is therefore never repeated, and neither is a loss at the tail of a
+connection reported. The transmit side's retransmit timer or a probe that draws an ACK
+must cover both cases. After an idle gap of more than 1.42 ms an old resend stamp can
+read as recent, and the repeat then waits for one more hold-off or for a later probe.
+
+**Thin hold margin on shift paths.** Sign-off reads 4.2 ps of hold at FF on scan shift
+paths inside a slice, where the flow reads 10.1 ps. Flat timing at the top has read a
+block's hold 4 to 6 ps worse on this kit, so a flat chip run can show those paths at
+about -2 to 0 ps. The integration notes give the margin to keep at the top.
+
+Sign-off also leaves some things unchecked. ASAP7 has no LVS deck, so the GDS's metal
+and vias are traced to the cells' pins and no device is extracted. The DRC deck ran on
+172 of the die's 858 windows. The ``shift`` mode is not searched for clock-domain
+crossings, and glitch power is left out. The ECO stage's handling of a pin that the
+router cannot reach has not run on a real layout, and the hand-off views have not
+been read into a chip-level flow.
+
+Rebuilding the release
+----------------------
+
+From a clean checkout of the release commit, with the installed tools and the ASAP7
+kit under ``$FLOW_HOME``, these targets rebuild the release. The tools, their versions
+and the step that each one runs are listed on the Tools page of the repository.
+
+=====================  ==============================================================
+Target                 What it does
+=====================  ==============================================================
+``make ci``            the source checks, the flow through routing to the GDS with the
+                       timing at SS and FF, the early sign-off checks, the project's
+                       own checks and the equivalence proofs
+``make final``         the layout flow alone, from synthesis to the final GDS
+``make signoff``       the final layout, the project's own checks of it, then the whole
+                       sign-off
+``make handoff``       the hand-off views and their manifest
+=====================  ==============================================================
+
+``make signoff`` runs the sign-off command as
+
+.. code-block:: text
+
+   signoff run signoff/bromo_rte.toml -j 8 --out build/signoff/full
+
+and the release is signed off only when its last line reads SIGNOFF PASS.
+``signoff run signoff/bromo_rte.toml --release`` applies the release bars as well, under
+which no item may stay open.
+
+Release figures
+---------------
+
+Every figure comes from the whole sign-off full-4 of commit b8fe9e5, or, where the run
+says eco-6, from the flow's reports and the project's own checks of the same layout,
+which that ``make signoff`` ran. A figure that rests on the memories' typical view is an
+estimate.
+
+=========================================  =====================  ======================  =======
+Figure                                     Limit                  Measured                Run
+=========================================  =====================  ======================  =======
+sign-off verdict, both modes               SIGNOFF PASS           PASS, 28 checks         full-4
+release run                                SIGNOFF PASS           not run yet
+setup slack at SS, 678 ps                  at least 0             +4.7 ps                 full-4
+hold slack at FF                           at least 0             +4.2 ps                 full-4
+synthesized cells                          at most 160,000        118,514                 full-4
+placed and routed cells                                           149,601                 full-4
+die area                                   82,340 to 82,350 um2   82,346 um2              full-4
+utilization with macros and taps           63% at the start       65.8%                   full-4
+static IR drop, VDD and VSS                3% per rail            1.11% and 0.97%         full-4
+power on the workload, TT                                         242.2 mW                full-4
+SLVT cells                                 at most 25%            1.30%                   eco-6
+clock insertion at SS and FF               at most 380 ps         365.3 and 250.0 ps      eco-6
+clock skew with the memories, SS and FF    at most 60 ps          41.7 and 34.5 ps        eco-6
+mean register arrival at SS and FF                                324.9 and 220.4 ps      full-4
+hold buffers                               under 7% of area       4.16%                   eco-6
+router DRC violations                      0                      0                       full-4
+scan enable slew at SS                     at most 320 ps         149.5 ps                eco-6
+``ack_per_cycle``                          at least 1.0           1.0                     full-4
+``slice_ack_per_cycle``                    at least 0.5           0.506                   full-4
+``holes_per_cycle``                        at least 1.0           1.0                     full-4
+``resend_bytes_per_cycle``                 at least 32            32                      full-4
+``ack_to_resend_cycles``                   at most 16             14                      full-4
+mutants caught, full draw and control      26 of 30, 14 of 20     28 of 30, 18 of 20      full-4
+coverage of lines and branches             90%                    99.85% and 99.56%       full-4
+=========================================  =====================  ======================  =======

@@ -431,3 +431,15 @@ folder.
      - 65.8%
      - 22,650
      - signoff_full4; SIGNOFF PASS, 28 checks, 242.2 mW, IR 1.11%
+   * - ci-8
+     - 0da03dc (CI clone)
+     - route, ECO, final
+     - 149,601
+     - +11.9
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 65.8%
+     - 22,650
+     - ci: make ci passed in 17 min 51 s; final DEF identical to eco-6's

@@ -32,7 +32,8 @@ empty. `runs/signoff.csv` holds that run's figures. The release run,
 this is not release 1.0. `make handoff` in a clean clone of the same commit (run
 handoff-2, record [handoff](runs/handoff.rst)) built every hand-off view with its
 manifest, and the integration notes (`doc/integration.rst`) and the release note
-(`doc/release.rst`) describe them.
+(`doc/release.rst`) describe them. CI on a clean clone of commit 0da03dc (run ci-8)
+passed `make ci` in 17 min 51 s and rebuilt a final DEF identical to eco-6's.
 
 Sign-off was first run on the layout before it, eco-5 (run full-3), and failed setup at
 SS by 3.4 ps on the reset input, which the flow had read at +4.8 ps. The ECO stage now

@@ -443,3 +443,15 @@ folder.
      - 65.8%
      - 22,650
      - ci: make ci passed in 17 min 51 s; final DEF identical to eco-6's
+   * - release-1
+     - 9f07c76 (clean clone), eco-6
+     - release run, stopped
+     - 
+     - slack +4.7
+     - 
+     - slack +4.2 (FF)
+     - 
+     - drc pass
+     - 
+     - 
+     - signoff_full4; 22 checks passed under the release bars, stopped in the shift audit

@@ -108,5 +108,22 @@ and 18 of 20), crossings, lvs, grid, drc, electrical, parasitics, corners, power
 +4.8 ps. The ECO stage now repairs setup to +12 ps at SS (commit b8fe9e5), which gave
 eco-6.
 
-Not run on eco-6: the release run (``signoff run signoff/bromo_rte.toml --release``),
-which compares its figures with the record that this run wrote.
+The release run, stopped
+------------------------
+
+The release run, ``signoff run signoff/bromo_rte.toml --release -j 14`` in the same
+clone after a pull to commit 9f07c76 (documents and records only since b8fe9e5), was
+started once full-4 had written the record, because sign-off refuses ``--release`` and
+``--record`` in one run. It was stopped after 1 hour 44 minutes, during the timing
+audit of the ``shift`` mode, for the end of the working session. Under the release bars
+22 checks had passed by then:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, equiv, mutants, gatesim, lvs,
+         rtl, drc, placement, grid, crossings, power, ir, electrical, parasitics, slack,
+         corners, macros
+   N/A   rebuilt, frozen, antenna
+
+Clocks, sdc, constrained, exceptions, routing, goals, levels, faults and record were
+not reached, so the release has no verdict yet.

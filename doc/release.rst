@@ -10,9 +10,10 @@ Release 1.0 is the flat ASAP7 block ``bromo_rte`` at 1.475 GHz (678 ps) at SS 0.
 100 C, built with two slices for 512 connections and 22 SRAM macros.
 
 The release is prepared at commit b8fe9e5, whose whole sign-off passed (run full-4).
-The release run, ``signoff run signoff/bromo_rte.toml --release`` on that commit, has
-not run yet. Until it passes, this page describes a release candidate, and its figures
-are those of full-4.
+The release run, ``signoff run signoff/bromo_rte.toml --release``, has no verdict
+yet: its one attempt passed 22 checks under the release bars and was stopped before the
+rest had ended. Until it passes, this page describes a release candidate, and its
+figures are those of full-4.
 
 Contents
 --------
@@ -138,7 +139,7 @@ estimate.
 Figure                                     Limit                  Measured                Run
 =========================================  =====================  ======================  =======
 sign-off verdict, both modes               SIGNOFF PASS           PASS, 28 checks         full-4
-release run                                SIGNOFF PASS           not run yet
+release run                                SIGNOFF PASS           no verdict yet          release-1
 setup slack at SS, 678 ps                  at least 0             +4.7 ps                 full-4
 hold slack at FF                           at least 0             +4.2 ps                 full-4
 synthesized cells                          at most 160,000        118,514                 full-4

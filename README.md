@@ -28,8 +28,10 @@ empty build folder (run full-4, record [signoff_full4](runs/signoff_full4.rst)),
 in SIGNOFF PASS: 28 checks passed in both modes (`func` and `shift`), frozen, antenna,
 rebuilt, levels, faults and record had nothing to judge, and `signoff/pending` is
 empty. `runs/signoff.csv` holds that run's figures. The release run,
-`signoff run signoff/bromo_rte.toml --release` on that commit, has not run yet, so
-this is not release 1.0. `make handoff` in a clean clone of the same commit (run
+`signoff run signoff/bromo_rte.toml --release`, has no verdict yet, so this is not
+release 1.0: its one attempt (run release-1, on commit 9f07c76 with the same layout)
+passed 22 checks under the release bars and was stopped before the timing audits,
+routing and record checks had ended. `make handoff` in a clean clone of the same commit (run
 handoff-2, record [handoff](runs/handoff.rst)) built every hand-off view with its
 manifest, and the integration notes (`doc/integration.rst`) and the release note
 (`doc/release.rst`) describe them. CI on a clean clone of commit 0da03dc (run ci-8)
@@ -77,9 +79,10 @@ typical-only timing view are estimates.
 
 ## What was not run or is estimated
 
-- The release run (`--release`) has not run. It compares its figures with
-  `runs/signoff.csv`, so it needs a whole run of its own after full-4, and it takes
-  about as long (2 hours 12 minutes of sign-off).
+- The release run (`--release`) has no verdict. It compares its figures with
+  `runs/signoff.csv`, so it needs a whole run of its own after full-4, which takes
+  about as long (2 hours 12 minutes of sign-off). Its one attempt was stopped after
+  22 checks had passed.
 - The memories have only a typical timing view, which sign-off derates by 10%. The
   slack of every path at a memory, the power and the IR drop rest on it and are
   estimates. The memories have no layout, so DRC and LVS see only their LEF pins.

@@ -9,11 +9,13 @@ command's completion once the peer has acknowledged the data digest of its last 
 Release 1.0 is the flat ASAP7 block ``bromo_rte`` at 1.475 GHz (678 ps) at SS 0.63 V
 100 C, built with two slices for 512 connections and 22 SRAM macros.
 
-The release is prepared at commit b8fe9e5, whose whole sign-off passed (run full-4).
-The release run, ``signoff run signoff/bromo_rte.toml --release``, has no verdict
-yet: its one attempt passed 22 checks under the release bars and was stopped before the
-rest had ended. Until it passes, this page describes a release candidate, and its
-figures are those of full-4.
+Release 1.0 is commit 4044275. Its release run, ``signoff run signoff/bromo_rte.toml
+--release`` (run release-2), ended in SIGNOFF PASS under the release bars, with 29
+checks passed in both modes and no item open. The whole sign-off before it, ``make
+signoff`` with ``--record`` from a clean checkout of commit b8fe9e5 with an empty build
+folder (run full-4), built the final layout from synthesis and also passed. The commits
+between the two change only documents and run records, and both runs read the same
+inputs, hash for hash.
 
 Contents
 --------
@@ -130,36 +132,37 @@ which no item may stay open.
 Release figures
 ---------------
 
-Every figure comes from the whole sign-off full-4 of commit b8fe9e5, or, where the run
-says eco-6, from the flow's reports and the project's own checks of the same layout,
-which that ``make signoff`` ran. A figure that rests on the memories' typical view is an
+Every figure comes from the release run release-2 of commit 4044275, whose figures
+equal those of the whole sign-off full-4 of commit b8fe9e5, or, where the run says
+eco-6, from the flow's reports and the project's own checks of the same layout, which
+``make signoff`` ran in full-4. A figure that rests on the memories' typical view is an
 estimate.
 
-=========================================  =====================  ======================  =======
+=========================================  =====================  ======================  =========
 Figure                                     Limit                  Measured                Run
-=========================================  =====================  ======================  =======
+=========================================  =====================  ======================  =========
 sign-off verdict, both modes               SIGNOFF PASS           PASS, 28 checks         full-4
-release run                                SIGNOFF PASS           no verdict yet          release-1
-setup slack at SS, 678 ps                  at least 0             +4.7 ps                 full-4
-hold slack at FF                           at least 0             +4.2 ps                 full-4
-synthesized cells                          at most 160,000        118,514                 full-4
-placed and routed cells                                           149,601                 full-4
-die area                                   82,340 to 82,350 um2   82,346 um2              full-4
-utilization with macros and taps           63% at the start       65.8%                   full-4
-static IR drop, VDD and VSS                3% per rail            1.11% and 0.97%         full-4
-power on the workload, TT                                         242.2 mW                full-4
+release run                                SIGNOFF PASS           PASS, 29 checks         release-2
+setup slack at SS, 678 ps                  at least 0             +4.7 ps                 release-2
+hold slack at FF                           at least 0             +4.2 ps                 release-2
+synthesized cells                          at most 160,000        118,514                 release-2
+placed and routed cells                                           149,601                 release-2
+die area                                   82,340 to 82,350 um2   82,346 um2              release-2
+utilization with macros and taps           63% at the start       65.8%                   release-2
+static IR drop, VDD and VSS                3% per rail            1.11% and 0.97%         release-2
+power on the workload, TT                                         242.2 mW                release-2
 SLVT cells                                 at most 25%            1.30%                   eco-6
 clock insertion at SS and FF               at most 380 ps         365.3 and 250.0 ps      eco-6
 clock skew with the memories, SS and FF    at most 60 ps          41.7 and 34.5 ps        eco-6
-mean register arrival at SS and FF                                324.9 and 220.4 ps      full-4
+mean register arrival at SS and FF                                324.9 and 220.4 ps      release-2
 hold buffers                               under 7% of area       4.16%                   eco-6
-router DRC violations                      0                      0                       full-4
+router DRC violations                      0                      0                       release-2
 scan enable slew at SS                     at most 320 ps         149.5 ps                eco-6
-``ack_per_cycle``                          at least 1.0           1.0                     full-4
-``slice_ack_per_cycle``                    at least 0.5           0.506                   full-4
-``holes_per_cycle``                        at least 1.0           1.0                     full-4
-``resend_bytes_per_cycle``                 at least 32            32                      full-4
-``ack_to_resend_cycles``                   at most 16             14                      full-4
-mutants caught, full draw and control      26 of 30, 14 of 20     28 of 30, 18 of 20      full-4
-coverage of lines and branches             90%                    99.85% and 99.56%       full-4
-=========================================  =====================  ======================  =======
+``ack_per_cycle``                          at least 1.0           1.0                     release-2
+``slice_ack_per_cycle``                    at least 0.5           0.506                   release-2
+``holes_per_cycle``                        at least 1.0           1.0                     release-2
+``resend_bytes_per_cycle``                 at least 32            32                      release-2
+``ack_to_resend_cycles``                   at most 16             14                      release-2
+mutants caught, full draw and control      26 of 30, 14 of 20     28 of 30, 18 of 20      release-2
+coverage of lines and branches             90%                    99.85% and 99.56%       release-2
+=========================================  =====================  ======================  =========

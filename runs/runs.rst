@@ -455,3 +455,15 @@ folder.
      - 
      - 
      - signoff_full4; 22 checks passed under the release bars, stopped in the shift audit
+   * - release-2
+     - 4044275 (clean clone), eco-6
+     - release run
+     - 149,601
+     - slack +4.7
+     - 
+     - slack +4.2 (FF)
+     - 
+     - drc pass
+     - 65.8%
+     - 22,650
+     - release2; SIGNOFF PASS under the release bars, 29 checks, record matched

@@ -115,7 +115,7 @@ The release run, ``signoff run signoff/bromo_rte.toml --release -j 14`` in the s
 clone after a pull to commit 9f07c76 (documents and records only since b8fe9e5), was
 started once full-4 had written the record, because sign-off refuses ``--release`` and
 ``--record`` in one run. It was stopped after 1 hour 44 minutes, during the timing
-audit of the ``shift`` mode, for the end of the working session. Under the release bars
+audit of the ``shift`` mode, because the machine's working time was ending. Under the release bars
 22 checks had passed by then:
 
 .. code-block:: text
@@ -126,4 +126,5 @@ audit of the ``shift`` mode, for the end of the working session. Under the relea
    N/A   rebuilt, frozen, antenna
 
 Clocks, sdc, constrained, exceptions, routing, goals, levels, faults and record were
-not reached, so the release has no verdict yet.
+not reached, so that attempt gave no verdict. The release run was then made again on
+commit 4044275 with the same layout (run release-2, record release2) and passed.

@@ -22,20 +22,35 @@ Both rules were added after the RTL freeze (record
 
 ## Sign-off and release
 
-**Signed off; release 1.0 not yet made.** The whole sign-off of the final layout
-eco-6, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit b8fe9e5 with an
-empty build folder (run full-4, record [signoff_full4](runs/signoff_full4.rst)), ended
-in SIGNOFF PASS: 28 checks passed in both modes (`func` and `shift`), frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge, and `signoff/pending` is
-empty. `runs/signoff.csv` holds that run's figures. The release run,
-`signoff run signoff/bromo_rte.toml --release`, has no verdict yet, so this is not
-release 1.0: its one attempt (run release-1, on commit 9f07c76 with the same layout)
-passed 22 checks under the release bars and was stopped before the timing audits,
-routing and record checks had ended. `make handoff` in a clean clone of the same commit (run
-handoff-2, record [handoff](runs/handoff.rst)) built every hand-off view with its
-manifest, and the integration notes (`doc/integration.rst`) and the release note
-(`doc/release.rst`) describe them. CI on a clean clone of commit 0da03dc (run ci-8)
-passed `make ci` in 17 min 51 s and rebuilt a final DEF identical to eco-6's.
+**Release 1.0, commit 4044275.** The release run,
+`signoff run signoff/bromo_rte.toml --release -j 8` in a clean clone of commit 4044275
+(run release-2, record [release2](runs/release2.rst)), ended in SIGNOFF PASS under the
+release bars: 29 checks passed in both modes (`func` and `shift`), no check was left
+unrun, frozen, antenna, rebuilt, levels and faults had nothing to judge, and
+`signoff/pending` is empty. Its record check found every one of its 19 figures equal to
+those in `runs/signoff.csv`. That file was written by the whole sign-off before it,
+`make signoff SIGNOFF_FLAGS=--record` in the same clone at commit b8fe9e5 with an empty
+build folder (run full-4, record [signoff_full4](runs/signoff_full4.rst)), which built
+the final layout eco-6 from synthesis to GDS and also ended in SIGNOFF PASS (28 checks).
+Sign-off refuses `--release` and `--record` in one run, so they are two runs. The
+commits from b8fe9e5 to 4044275 change only documents and run records, and both runs
+read the same 29 inputs, hash for hash. Commits after 4044275 change only the README,
+the release note and the run records.
+
+What these runs signed off: the RTL and its bench (the five bench figures, coverage and
+mutants), the synthesized and final netlists (gate-level simulation of every bench run,
+equivalence with the RTL), and the final layout eco-6 (placement, power grid, routing,
+DRC on sampled windows, LVS by tracing, parasitics, timing of both modes at SS, TT and
+FF, electrical limits, clocks, power and static IR drop). The project's own checks in
+full-4 covered what sign-off does not measure: clock insertion and skew per sink group,
+cell mix, scan shift and the four-state reset. What was not run or is estimated is
+listed below.
+
+`make handoff` in a clean clone of commit b8fe9e5 (run handoff-2, record
+[handoff](runs/handoff.rst)) built every hand-off view with its manifest, and the
+integration notes (`doc/integration.rst`) and the release note (`doc/release.rst`)
+describe them. CI on a clean clone of commit 0da03dc (run ci-8) passed `make ci` in
+17 min 51 s and rebuilt a final DEF identical to eco-6's.
 
 Sign-off was first run on the layout before it, eco-5 (run full-3), and failed setup at
 SS by 3.4 ps on the reset input, which the flow had read at +4.8 ps. The ECO stage now
@@ -45,44 +60,42 @@ repairs setup to +12 ps by the flow's reading, which gave eco-6 (record
 ## Targets and measured results
 
 Figures come from the runs named in the last column; the run table and records are in
-[runs/](runs/runs.rst). `full-4` is the whole sign-off of the final layout `eco-6` (the
-RTL of commit 56c209e routed on the frozen outline and repaired by the ECO stage of
-commit b8fe9e5), and `eco-6` names the flow's own reports and the project's own checks
-of that layout, which the same `make signoff` ran. Figures that rest on the memories'
+[runs/](runs/runs.rst). `release-2` is the release run of commit 4044275 on the final
+layout `eco-6` (the RTL of commit 56c209e routed on the frozen outline and repaired by
+the ECO stage of commit b8fe9e5). `full-4` is the whole sign-off of the same layout,
+which gave the same figures and also synthesized it. `eco-6` names the flow's own
+reports and the project's own checks of that layout, which `make signoff` ran in full-4,
+and which sign-off does not measure. Figures that rest on the memories'
 typical-only timing view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C | 678 ps | setup slack +4.7 ps (sign-off, worst of both modes and three corners); the flow reads +11.9 ps | full-4, eco-6 |
-| hold at FF | met | hold slack +4.2 ps (sign-off); the flow reads +10.1 ps | full-4, eco-6 |
-| cells | about 80,000 (106,000 at two slices) | 118,514 synthesized, 149,601 placed and routed | full-4 |
+| clock at SS 0.63 V 100 C | 678 ps | setup slack +4.7 ps (sign-off, worst of both modes and three corners); the flow reads +11.9 ps | release-2, eco-6 |
+| hold at FF | met | hold slack +4.2 ps (sign-off); the flow reads +10.1 ps | release-2, eco-6 |
+| cells | about 80,000 (106,000 at two slices) | 118,514 synthesized, 149,601 placed and routed | release-2 |
 | connections, macros | 1,024 and 44 planned | 512 and 22 (two slices) | synth_slice_count |
-| utilization | 63% at the start | 65.8% routed, with macros and taps | full-4 |
-| cell area | none stated | 22,650 um2 of standard cells, 29,494 um2 of macros | full-4 |
-| outline | rectangle 1.3:1, die 82,340 to 82,350 um2 | die 326.538 x 252.180 um (82,346 um2), core 322.218 x 247.860 um | full-4 |
-| static IR drop per rail | 3% | 1.11% VDD, 0.97% VSS (estimate) | full-4 |
-| power, workload at 678 ps | none stated | 242.2 mW at TT, 196.6 mW of it in the memories (estimate) | full-4 |
+| utilization | 63% at the start | 65.8% routed, with macros and taps | release-2 |
+| cell area | none stated | 22,650 um2 of standard cells, 29,494 um2 of macros | release-2 |
+| outline | rectangle 1.3:1, die 82,340 to 82,350 um2 | die 326.538 x 252.180 um (82,346 um2), core 322.218 x 247.860 um | release-2 |
+| static IR drop per rail | 3% | 1.11% VDD, 0.97% VSS (estimate) | release-2 |
+| power, workload at 678 ps | none stated | 242.2 mW at TT, 196.6 mW of it in the memories (estimate) | release-2 |
 | SLVT cells | at most 25% | 1.30% | eco-6 |
 | clock insertion | at most 380 ps | 365.3 ps at SS, 250.0 ps at FF (own clock report) | eco-6 |
-| clock skew with memories | within 60 ps | 41.7 ps at SS, 34.5 ps at FF (own clock report); 40.1 ps among registers (sign-off) | eco-6, full-4 |
-| port registers against the mean arrival | within 30 ps | 17.7 ps at SS, 10.5 ps at FF; mean arrival 324.9 ps and 220.4 ps | full-4 |
+| clock skew with memories | within 60 ps | 41.7 ps at SS, 34.5 ps at FF (own clock report); 40.1 ps among registers (sign-off) | eco-6, release-2 |
+| port registers against the mean arrival | within 30 ps | 17.7 ps at SS, 10.5 ps at FF; mean arrival 324.9 ps and 220.4 ps | release-2 |
 | hold buffers | under 7% of cell area | 4.16% (own cell check) | eco-6 |
-| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows | eco-6, full-4 |
+| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows | eco-6, release-2 |
 | scan enable slew | 320 ps at SS | 149.5 ps | eco-6 |
-| `ack_per_cycle` | at least 1.0 | 1.0 | full-4 |
-| `slice_ack_per_cycle` | at least 0.5 | 0.506 | full-4 |
-| `holes_per_cycle` | at least 1.0 | 1.0 | full-4 |
-| `resend_bytes_per_cycle` | at least 32 | 32 | full-4 |
-| `ack_to_resend_cycles` | at most 16 | 14 | full-4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | full-4 |
-| coverage | 90% of lines and branches | 99.85% of lines, 99.56% of branches | full-4 |
+| `ack_per_cycle` | at least 1.0 | 1.0 | release-2 |
+| `slice_ack_per_cycle` | at least 0.5 | 0.506 | release-2 |
+| `holes_per_cycle` | at least 1.0 | 1.0 | release-2 |
+| `resend_bytes_per_cycle` | at least 32 | 32 | release-2 |
+| `ack_to_resend_cycles` | at most 16 | 14 | release-2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-2 |
+| coverage | 90% of lines and branches | 99.85% of lines, 99.56% of branches | release-2 |
 
 ## What was not run or is estimated
 
-- The release run (`--release`) has no verdict. It compares its figures with
-  `runs/signoff.csv`, so it needs a whole run of its own after full-4, which takes
-  about as long (2 hours 12 minutes of sign-off). Its one attempt was stopped after
-  22 checks had passed.
 - The memories have only a typical timing view, which sign-off derates by 10%. The
   slack of every path at a memory, the power and the IR drop rest on it and are
   estimates. The memories have no layout, so DRC and LVS see only their LEF pins.

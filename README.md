@@ -23,8 +23,8 @@ Both rules were added after the RTL freeze (record
 ## Sign-off and release
 
 **Release 1.0, commit 4044275.** The release run,
-`signoff run signoff/bromo_rte.toml --release -j 8` in a clean clone of commit 4044275
-(run release-2, record [release2](runs/release2.rst)), ended in SIGNOFF PASS under the
+`signoff run signoff/bromo_rte.toml --release -j 8` in the clean clone of full-4 (below)
+pulled to commit 4044275 (run release-2, record [release2](runs/release2.rst)), ended in SIGNOFF PASS under the
 release bars: 29 checks passed in both modes (`func` and `shift`), no check was left
 unrun, frozen, antenna, rebuilt, levels and faults had nothing to judge, and
 `signoff/pending` is empty. Its record check found every one of its 19 figures equal to

@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/bromo_rte
 EQCHECK := eqcheck
 EQCHECK_REFERENCE := gatesyn ref
-EQCHECK_BUILD := build/eqcheck
+EQCHECK_BUILD ?= build/eqcheck
 EQCHECK_TOP := bromo_rte
+EQCHECK_HINTS ?= $(FLOW_BUILD)/synth/stages
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 1800
 EQCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -34,7 +35,7 @@ $(EQCHECK_REFERENCE) --top $(EQCHECK_TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) $(
   --findings $$run/findings.txt $(EQCHECK_RTL) > $$run/reference.log 2>&1 \
   || { tail -n 20 $$run/reference.log; echo "equiv-$(1): FAIL, no reference was written"; exit 1; }; \
 python3 tools/eqcheck_job.py --run $$run --netlist $(2) --top $(EQCHECK_TOP) --clock clk \
-  $(addprefix --lib ,$(EQCHECK_LIBS)) $(4) --hints $(FLOW_BUILD)/synth/stages \
+  $(addprefix --lib ,$(EQCHECK_LIBS)) $(4) --hints $(EQCHECK_HINTS) \
   --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) \
   || { echo "equiv-$(1): FAIL, no job was written"; exit 1; }; \
 echo "equiv-$(1): proving $(2) against the RTL, at most $(EQCHECK_WALL) s"; \

@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 FLOW_HOME ?= /opt/orfs/flow
-SCAN_BUILD := build/scan_shift
+SCAN_BUILD ?= build/scan_shift
 SCAN_DATABASE ?= build/bromo_rte/place.odb
 NETLIST ?= $(SCAN_BUILD)/place.v
 SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

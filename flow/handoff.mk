@@ -1,6 +1,7 @@
 # Bromo-RTE hand-off views
 
 FLOW_HANDOFF_DIR := $(FLOW_BUILD)/handoff
+FLOW_RELEASE := $(if $(FLOW_ECO_START),1.1,1.0)
 FLOW_HANDOFF_CHECKS := $(FLOW_BUILD)/handoff_checks
 FLOW_HANDOFF_CORNERS := ss tt ff
 FLOW_HANDOFF_MODES := func shift
@@ -93,5 +94,31 @@ $(FLOW_HANDOFF_CHECKS)/views.log: $(FLOW_HANDOFF_DIR)/bromo_rte.lef \
 
 # List the views with the run and commit that made them
 $(FLOW_HANDOFF_DIR)/manifest.txt: $(FLOW_HANDOFF_VIEWS) scripts/handoff_manifest.py \
-  $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_HANDOFF_CHECKS)/sdc_$(mode).log) $(FLOW_HANDOFF_CHECKS)/views.log
-	@python3 scripts/handoff_manifest.py --dir $(FLOW_HANDOFF_DIR) --run $(notdir $(abspath $(FLOW_BUILD)))
+  $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_HANDOFF_CHECKS)/sdc_$(mode).log) $(FLOW_HANDOFF_CHECKS)/views.log \
+  $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_HANDOFF_CHECKS)/timing_$(corner).log)
+	@python3 scripts/handoff_manifest.py --dir $(FLOW_HANDOFF_DIR) --release $(FLOW_RELEASE) \
+	  --run $(notdir $(abspath $(FLOW_BUILD)))
+
+# Time each corner's view under a top of its own and the routed layout flat, both with
+# the hand-off constraints' port budgets counted from the clock port, and table the
+# worst slack of each interface
+$(FLOW_HANDOFF_CHECKS)/timing_%.log: $(FLOW_HANDOFF_DIR)/bromo_rte_%.lib $(FLOW_HANDOFF_DIR)/bromo_rte.lef \
+  $(FLOW_HANDOFF_DIR)/bromo_rte_func.sdc $(FLOW_BUILD)/final/bromo_rte.odb $(FLOW_BUILD)/reports/final_%.rpt \
+  scripts/check_handoff_timing.tcl scripts/handoff_timing_table.py $(FLOW_SETUP)
+	@mkdir -p $(@D)
+	@rm -f $(@D)/timing_$*_flat.tsv $(@D)/timing_$*_view.tsv
+	@echo "handoff: flat timing at $*"
+	@CORNER=$* HANDOFF_TIMING_SIDE=flat HANDOFF_DIR=$(FLOW_HANDOFF_DIR) HANDOFF_CHECK_DIR=$(@D) \
+	  $(LAYOUT_TOOL) -exit scripts/check_handoff_timing.tcl > $(@D)/timing_$*_flat.log 2>&1 \
+	  || { grep -E "^(check_timing:|\[ERROR|Error)" $(@D)/timing_$*_flat.log || tail -n 30 $(@D)/timing_$*_flat.log; exit 1; }
+	@echo "handoff: timing view at $* under a top"
+	@CORNER=$* HANDOFF_TIMING_SIDE=view HANDOFF_DIR=$(FLOW_HANDOFF_DIR) HANDOFF_CHECK_DIR=$(@D) \
+	  $(LAYOUT_TOOL) -exit scripts/check_handoff_timing.tcl > $(@D)/timing_$*_view.log 2>&1 \
+	  || { grep -E "^(check_timing:|\[ERROR|Error)" $(@D)/timing_$*_view.log || tail -n 30 $(@D)/timing_$*_view.log; exit 1; }
+	@python3 scripts/handoff_timing_table.py --corner $* --flat $(@D)/timing_$*_flat.tsv \
+	  --view $(@D)/timing_$*_view.tsv > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+.PHONY: handoff-timing
+handoff-timing: $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_HANDOFF_CHECKS)/timing_$(corner).log)

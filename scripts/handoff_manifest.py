@@ -33,6 +33,7 @@ def git(*arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, type=pathlib.Path)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--run", required=True)
     arguments = parser.parse_args()
 
@@ -56,6 +57,7 @@ def main():
     lines = [
         "Bromo-RTE hand-off views",
         "",
+        f"release {arguments.release}",
         f"run     {arguments.run}",
         f"commit  {commit}",
         "",
@@ -66,9 +68,11 @@ def main():
         "",
         "The Liberty views are of the func mode, written without the ports' driving cells.",
         "The SPEF of every corner comes from the kit's one set of RC rules.",
+        *(["Release 1.1's SPEF is extracted as sign-off extracts, with the kit's via resistances."]
+          if arguments.release != "1.0" else []),
     ]
     (arguments.dir / "manifest.txt").write_text("\n".join(lines) + "\n")
-    print(f"manifest: {arguments.dir / 'manifest.txt'}, {len(rows)} views of run {arguments.run} at {commit}")
+    print(f"manifest: {arguments.dir / 'manifest.txt'}, {len(rows)} views of release {arguments.release}, run {arguments.run}, at {commit}")
     return 0
 
 

@@ -281,6 +281,23 @@ for box, group in zip(boxes, label):
         row = int((die[3] - (box[1] + box[3]) / 2) * scale)
         picture[max(row - 1, 0):row + 1, max(column - 1, 0):column + 1] = clock_colour
 
+# Frame each spare island with a square of 9 x 9 pixels, because its cells are too
+# small to see
+spare_colour = (255, 80, 255)
+islands = collections.defaultdict(list)
+for name, box in zip(names, boxes):
+    found = re.match(r"spare_(\d+)_", name)
+    if found:
+        islands[found.group(1)].append(box)
+for members in islands.values():
+    column = int((sum(box[0] + box[2] for box in members) / (2 * len(members)) - die[0]) * scale)
+    row = int((die[3] - sum(box[1] + box[3] for box in members) / (2 * len(members))) * scale)
+    top, bottom, left, right = max(row - 4, 0), min(row + 5, height), max(column - 4, 0), min(column + 5, width)
+    picture[top:bottom, left:left + 2] = picture[top:bottom, right - 2:right] = spare_colour
+    picture[top:top + 2, left:right] = picture[bottom - 2:bottom, left:right] = spare_colour
+if islands:
+    print(f"unit_picture: {len(islands)} spare islands framed")
+
 # Outline the macros and the die
 edges = macro_grid[::fine, ::fine]
 outline = edges & ~(np.roll(edges, 1, 0) & np.roll(edges, -1, 0) & np.roll(edges, 1, 1) & np.roll(edges, -1, 1))
@@ -291,6 +308,8 @@ picture[0, :] = picture[-1, :] = picture[:, 0] = picture[:, -1] = macro_edge_col
 entries = [(title, colour) for title, colour in zip(group_names, group_colours)]
 entries.append(("CLOCK WIRES", route_colour))
 entries.append(("SRAM MACRO", macro_colour))
+if islands:
+    entries.append(("SPARE ISLANDS", spare_colour))
 row_height = 20
 columns = 3
 rows = (len(entries) + columns - 1) // columns

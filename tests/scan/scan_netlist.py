@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--cells-out", required=True)
     parser.add_argument("--table-out", required=True)
+    parser.add_argument("--spares", default=r"spare_\d+_flop",
+                        help="names of spare flops, which stand off the chains with D, SI and SE tied low")
     arguments = parser.parse_args()
 
     # Read the cell models and the netlist
@@ -242,14 +244,28 @@ def main():
             end = "a loop"
         rows.append((chain, flops, inversions % 2, source, end))
 
+    # Take out the spare flops, each of whose data, scan input and scan enable a low tie
+    # drives. A flop of that name with any other input stays among the unchained ones.
+    spares = set()
+    for cell, name, pins in instances:
+        if name not in scan_flops or name in on_chain or not re.fullmatch(arguments.spares, name):
+            continue
+        sources = [driver.get(canonical(pins[pin][0], alias_of)) if pins.get(pin) else None for pin in ("D", "SI", "SE")]
+        if all(source and source[0].startswith("TIELO") for source in sources):
+            spares.add(name)
+        else:
+            print(f"scan: {name} is named as a spare but its D, SI and SE are not all tied low")
+    print(f"scan: {len(spares)} spare flops off the chains, with D, SI and SE tied low")
+
     # Report the chains and the flops on none of them
-    unchained = len(scan_flops - on_chain.keys())
+    unchained = len(scan_flops - on_chain.keys() - spares)
     with open(arguments.table_out, "w") as table:
         table.write(f"unchained {unchained + other_flops}\n")
         for chain, flops, inverted, source, end in rows:
             table.write(f"{chain} {flops} {inverted} {source}\n")
             print(f"scan: chain {chain} traced: {flops} flops, {'inverting' if inverted else 'not inverting'}, from {end}")
-    print(f"scan: {len(scan_flops)} scan flops, {len(on_chain)} on chains, {unchained} on none, {other_flops} other flops")
+    print(f"scan: {len(scan_flops)} scan flops, {len(on_chain)} on chains, {len(spares)} spares, {unchained} on none, "
+          f"{other_flops} other flops")
 
 
 if __name__ == "__main__":

@@ -163,13 +163,26 @@ proc swap_thresholds {limit} {
   return $swapped
 }
 
-# List the clock tree's ungated leaf nets with the place of each driver, in um
+# List the clock tree's ungated leaf nets that clock only flops, with the place of each
+# driver, in um. Leaves that also reach clock gates sit higher in the tree: a spare
+# flop on one was clocked 100 ps before the other registers.
 proc clock_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_leaf_*_clk [[$driver getInst] getName]]} continue
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      if {[regexp {^S?DFF|^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    if {$flops == 0 || $others > 0} continue
     lassign [[$driver getInst] getLocation] x y
     lappend leaves $net [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
   }
@@ -420,10 +433,14 @@ puts "eco_margin: [llength [dict get $changes added]] cells added,\
   [llength [dict get $changes resized]] resized, [llength [dict get $changes moved]] moved,\
   [llength [dict get $changes removed]] removed, [dict size $touched] nets touched"
 
-# Destroy the touched nets' wires and route them again globally
+# Destroy the touched nets' wires and route them again globally. A clock leaf that
+# gained a spare flop keeps its wire and only gains a branch to it, so that the clock
+# of release 1.0's registers on that leaf stays as it was.
 set rerouted $touched
 foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }

@@ -7,6 +7,11 @@ SS 0.63 V 100 C. It is built with two slices and serves connections 0 to 511. Th
 behaviour is specified in the Bromo-RTE interface page, and the block's construction in
 the Bromo-RTE plan.
 
+These notes describe release 1.1, which is release 1.0's layout with hold buffers, six
+threshold swaps and spare cells added by an ECO. Its ports, pins, outline and the place
+of every cell of release 1.0 are unchanged, and its clock tree differs only by the 18
+spare flops on its leaves, so a floorplan made for release 1.0 takes release 1.1.
+
 Neighbours
 ----------
 
@@ -180,21 +185,70 @@ VDD and 2.0% on VSS.
 Timing margin
 -------------
 
-Sign-off's timing of the final layout eco-6 (run full-4) left +4.7 ps of setup slack at
-SS, on the reset input, and +4.2 ps of hold slack at FF, on scan shift paths inside a
-slice (a flop's output straight into the next flop's scan input across two gated
-branches). The flow reads +11.9 ps and +10.1 ps on the same layout. On this kit flat
-timing at the top has read a block's internal hold 4 to 6 ps worse than the block
-alone. The block keeps only 4.2 ps on its worst shift paths, so a flat run of the
-chip can show them at about -2 to 0 ps of hold in shift mode, and you must then repair
-hold on them at the top or time the block by its Liberty view. Keep at least 6 ps of
-hold margin at the top on every path through the block's ports.
+Release 1.1 keeps its own margin. Sign-off's timing of its final layout (run full-5)
+leaves +18.1 ps of setup slack at SS, on the compare of a slice's search, and +13.8 ps
+of hold slack at FF, on a West ACK input into its port register, with every scan shift
+path at +14.0 ps or more. Both modes and all three corners are at least 10 ps. On this
+kit flat timing at the top has read a block's internal hold 4 to 6 ps worse than the
+block alone, so a flat chip run can show the block's worst internal hold paths at about
++8 to +10 ps, and no repair inside the block should be needed. Keep at least 6 ps of
+hold margin at the top on every path through the block's ports, and time the block by
+its netlist and SPEF or by its Liberty view, which agree within 1.2 ps.
+
+Release 1.0 kept only +4.7 ps of setup and +4.2 ps of hold. If you still integrate
+release 1.0, a flat chip run can show its shift paths at about -2 to 0 ps of hold, and
+you must then repair hold on them at the top.
 
 The Liberty views were written from the functional constraints without their driving
 cells, so their arcs leave out the port driver. You set your own drivers at the top. A
 view written with the driver counts it into every arc and shows a better hold than the
 block has. Each view was written with only its own corner loaded, because with several
 corners in one session the fast view takes the slow corner's clock to output.
+
+Spare cells
+-----------
+
+Release 1.1 carries 18 islands of spare cells, so that a logic fix inside the block can
+be made by a metal-only change. Each island is about 3 um across and holds the cells
+below, all regular-Vt and marked dont_touch, with every input on the island's own low
+tie (``spare_N_tie``, net ``spare_N_low``) and every output open.
+
+================  =====  ===========================================================
+Cell              Count  Instance names
+================  =====  ===========================================================
+``INVx2``         2      ``spare_N_inverter_0``, ``spare_N_inverter_1``
+``BUFx2``         2      ``spare_N_buffer_0``, ``spare_N_buffer_1``
+``NAND2x1``       2      ``spare_N_nand_0``, ``spare_N_nand_1``
+``NOR2x1``        2      ``spare_N_nor_0``, ``spare_N_nor_1``
+``AND2x2``        1      ``spare_N_and``
+``OR2x2``         1      ``spare_N_or``
+``XOR2x1``        1      ``spare_N_xor``
+``AO22x1``        1      ``spare_N_mux``, a multiplexer with an inverter for its select
+``SDFHx1``        1      ``spare_N_flop``
+``TIELOx1``       1      ``spare_N_tie``
+================  =====  ===========================================================
+
+The spare flop's clock is on the nearest ungated leaf of the block's clock tree, so it
+is clocked and timed like any register, and its D, SI and SE are tied low. It is on no
+scan chain. To use a cell, you take its inputs off the tie and wire its inputs and its
+output in metal. A flop used that way also needs a place in a scan chain, or the
+chain check of the fix will count it unchained.
+
+======  ==============  ======  ==============  ======  ==============
+Island  Centre (um)     Island  Centre (um)     Island  Centre (um)
+======  ==============  ======  ==============  ======  ==============
+0       26.9, 19.4      6       77.1, 227.0     12      227.1, 77.4
+1       27.1, 227.2     7       126.3, 19.0     13      227.0, 143.4
+2       76.9, 18.8      8       127.3, 227.1    14      226.9, 177.3
+3       87.4, 77.3      9       177.0, 19.1     15      227.0, 227.1
+4       87.4, 143.1     10      177.1, 227.2    16      277.4, 19.2
+5       87.4, 177.0     11      227.5, 27.0     17      277.1, 227.3
+======  ==============  ======  ==============  ======  ==============
+
+The centres are from the die's lower left corner. Twelve islands lie in the north and
+south strips and six in the slices' logic between macro columns. None is within 8 um of
+a macro, so the channels between facing macros, where the macros' pins need the
+tracks, hold none.
 
 Memories
 --------
@@ -216,9 +270,10 @@ inside them. The chip's memory layouts must be merged under those names.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/bromo_rte/handoff``, running the layout flow first where it has not run. None
-of the views is committed.
+``make handoff`` builds every view of release 1.1 from a clean checkout into
+``build/bromo_rte_margin/handoff``, running release 1.0's layout flow and the margin ECO
+first where they have not run. ``make handoff-1.0`` builds release 1.0's views into
+``build/bromo_rte/handoff``. None of the views is committed.
 
 ============  =========================  ================================================
 View          File                       Contents and use
@@ -254,8 +309,17 @@ manifest      ``manifest.txt``           every view with its corner or mode and 
 ============  =========================  ================================================
 
 The kit has one set of RC rules, so the extraction has one RC corner, and the three
-SPEF files differ only by the corner in whose session they were written. The Liberty
+SPEF files differ only by the corner in whose session they were written. Release 1.1's
+SPEF is extracted as sign-off extracts, with the kit's via resistances, so flat timing
+with it reads what sign-off reads. Release 1.0's SPEF came from the layout tool's own
+extraction, which reads the worst paths 6 to 7 ps better. The Liberty
 views therefore differ only in the cells' timing. Before it writes the manifest,
 ``make handoff`` loads each SDC file in a fresh session with only the kit, the
 memories' views and the netlist, and fails on any message that reading it gives. It
 also loads the abstract with the three timing views and fails unless their pins match.
+Then it reads each Liberty view back into timing under a top that holds one instance
+of the block, and times the routed netlist flat with that corner's SPEF, both with the
+block's functional constraints. For release 1.1 (run handoff-3) every interface's worst
+setup through the view lies within 0.5 ps of flat timing and its worst hold within
+1.2 ps, the view reading up to 1.2 ps more hold on the West inputs. The tables are in
+the run record of release 1.1's hand-off views.

@@ -269,6 +269,57 @@ signal layers          M1 to M7
 supply layers          M1 and M2 rails, M8 over the memories, M9 mesh
 =====================  ==============================================================
 
+In the final layout the completion egress is placed at the north end of the channel
+between the slices, about 200 um from the ``cpl_`` pins, and not in the south strip.
+Every word that it merges comes from the north. The configuration decoder's response
+register (64 bits and a valid, which also carry the error reports) sits in the north
+strip, and each slice's completion port (28 bits and a valid) sits at the top of its
+stripe. Only the completion word and its valid go south, into the South port register.
+The placer therefore kept the egress beside its sources and spread the port register
+and its pin buffers along the channel, from about 10 to 170 um above the pins. The
+egress's own paths keep at least 96.8 ps of setup slack at SS, so the cost falls on the
+port. Of their 288 ps inside share the ``cpl_`` outputs keep 72.9 ps, and ``cpl_ready``
+keeps 12.5 ps, because it must reach port registers up to about 145 um from its pin
+(sign-off timing of release 1.0). This is a fault of the floorplan, which gave the
+egress a strip by its pins rather than by its sources. The next layout should hold the
+South port register, its pin buffers and ``reset_south`` in a region beside the ``cpl_``
+pins and leave the egress by its sources, so that the long wire falls on the
+register-to-register hop, which has the whole cycle.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds spare cells so that a later logic fix can be made in metal only. They
+stand in islands on a 50 um grid over the core, which gives 30 points on the 322 by
+248 um core. Each point moves to the nearest place within 20 um that has logic around
+it (at least 60 cells in a square of 20 um), that keeps 8 um clear of every macro and
+that lies at least 30 um from the last island. The channels between facing macros are
+13 um wide, so no island falls into one, where the macros' M4 pins need the tracks, nor
+into a halo. Twelve points lie on the macro stripes, so 18 islands remain: twelve in the
+north and south strips and six in the slices' logic between macro columns, where the gap
+is wider than a channel.
+
+================  =====  ==========================================================
+Cell              Count  Use
+================  =====  ==========================================================
+``INVx2``         2      inversion, or a buffer of two
+``BUFx2``         2      buffering or delay
+``NAND2x1``       2      two-input logic
+``NOR2x1``        2      two-input logic
+``AND2x2``        1      two-input logic
+``OR2x2``         1      two-input logic
+``XOR2x1``        1      parity and compare fixes
+``AO22x1``        1      a two-input multiplexer with an inverter for its select,
+                         since the kit has no multiplexer cell
+``SDFHx1``        1      a state bit, with its scan pins
+``TIELOx1``       1      holds every input of the island low
+================  =====  ==========================================================
+
+All cells are regular-Vt, named ``spare_N_KIND`` and marked dont_touch, and their
+outputs are open. The scan flop's data, scan input and scan enable are tied low, and
+its clock joins the nearest ungated leaf of the clock tree, because a flop with a tied
+clock is an unclocked register to the timer. The flops are in no scan chain.
+
 Port budgets
 ------------
 

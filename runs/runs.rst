@@ -467,3 +467,51 @@ folder.
      - 65.8%
      - 22,650
      - release2; SIGNOFF PASS under the release bars, 29 checks, record matched
+   * - margin-1
+     - 56c209e, eco-6
+     - margin ECO
+     - 150,924
+     - +18.0
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - eco_margin; hold repair upsized 63 of release 1.0's hold buffers and moved 30
+   * - margin-7
+     - 56c209e, eco-6
+     - margin ECO
+     - 150,924
+     - +18.0
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 65.9%
+     - 22,755
+     - eco_margin; own clock report failed, 113.9 ps of skew from a spare flop
+   * - margin-9
+     - 56c209e, eco-6
+     - margin ECO
+     - 150,924
+     - +18.0
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 65.9%
+     - 22,755
+     - eco_margin; release 1.1's layout, no cell of release 1.0 moved
+   * - handoff-3
+     - 697e439 (clean clone)
+     - hand-off views of release 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff_margin; 16 views, each Liberty view read back within 0.5 ps of setup and 1.2 ps of hold

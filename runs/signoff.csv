@@ -16,3 +16,20 @@ bromo_rte,setup_slack_ns,0.004677
 bromo_rte,synth_cells,118514
 bromo_rte,timed_endpoints,114804
 bromo_rte,wire_length_um,1.54337e+06
+bromo_rte-margin,bench_ack_per_cycle,1
+bromo_rte-margin,bench_ack_to_resend_cycles,14
+bromo_rte-margin,bench_holes_per_cycle,1
+bromo_rte-margin,bench_resend_bytes_per_cycle,32
+bromo_rte-margin,bench_slice_ack_per_cycle,0.506
+bromo_rte-margin,cell_area_um2,22755.3
+bromo_rte-margin,core_area_um2,79865
+bromo_rte-margin,die_area_um2,82346.4
+bromo_rte-margin,excepted_endpoints,0
+bromo_rte-margin,exceptions,2
+bromo_rte-margin,hold_slack_ns,0.013791
+bromo_rte-margin,period_ns,0.678
+bromo_rte-margin,power_mw,242.301
+bromo_rte-margin,setup_slack_ns,0.018107
+bromo_rte-margin,synth_cells,118514
+bromo_rte-margin,timed_endpoints,114804
+bromo_rte-margin,wire_length_um,1.54425e+06

@@ -1,13 +1,83 @@
-Bromo-RTE release 1.0
-=====================
+Bromo-RTE releases
+==================
 
 Bromo-RTE is the NVMe/TCP PDU-aligned retransmit engine of a storage target NIC, one
 block per 400GbE port. It keeps the cumulative ACK, four SACK blocks and eight
 outstanding PDU records for each connection, resends the whole PDU that holds the first
 missing byte of each hole from host memory with fresh CRC32C digests, and releases a
 command's completion once the peer has acknowledged the data digest of its last PDU.
-Release 1.0 is the flat ASAP7 block ``bromo_rte`` at 1.475 GHz (678 ps) at SS 0.63 V
+The block is the flat ASAP7 block ``bromo_rte`` at 1.475 GHz (678 ps) at SS 0.63 V
 100 C, built with two slices for 512 connections and 22 SRAM macros.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's final layout with a margin ECO. Release 1.0 was signed off
+at +4.7 ps of setup at SS, on ``rst_n`` into the reset registers, and +4.2 ps of hold
+at FF, on scan shift paths between gated branches of a slice's clock. Flat timing at a
+chip's top has read a block's internal hold 4 to 6 ps worse on this kit, so the block
+must keep that margin itself. Release 1.0 also had no spare cells, so any later logic
+fix would have needed a new placement.
+
+The ECO is a script on release 1.0's final database (``make eco-margin``), and release
+1.0's RTL, constraints and flow are unchanged, so ``make`` still rebuilds release 1.0's
+layout bit for bit. The ECO made these changes:
+
+- six cells on the ``rst_n`` paths moved to a faster threshold on the same footprint,
+  the ``rst_n`` port buffer among them
+- 1,071 hold buffers on every end under 14 ps of hold at FF, with release 1.0's cells
+  held dont_touch, so that none was resized or moved
+- 18 islands of spare cells (12 gates, a scan flop and a low tie each) on a 50 um grid,
+  away from the macros and their channels
+- an incremental route of the 2,177 nets that these changes touched, with 0 router
+  violations
+
+The ECO times the layout on OpenROAD's extraction with the kit's via resistances, which
+writes the same parasitics as sign-off's. The layout tool's own extraction reads the
+worst paths 6 to 7 ps better and had hidden part of release 1.0's shortfall.
+
+``make signoff`` with ``--record`` on a clean checkout of commit 697e439 with an empty
+build folder (run full-5) rebuilt release 1.0's layout bit for bit, ran the ECO and the
+project's own checks of its layout, and ran the whole sign-off of
+``signoff/bromo_rte_margin.toml``, which includes the locked limits, freezes the logic,
+clock tree, pins, pin order, outline and placement against release 1.0, and sets goals
+of 10 ps of setup and hold. It ended in SIGNOFF PASS with 29 checks in both modes:
+setup +18.1 ps at SS and hold +13.8 ps at FF, the worst of both modes and all corners.
+The frozen check lists only the 18 spare flops, which are new registers on the clock
+tree. Release 1.1 is not released yet, because its release run, ``signoff run
+signoff/bromo_rte_margin.toml --release``, has not run.
+
+==========================================  ===================  ===================
+Figure                                      Release 1.0          Release 1.1
+==========================================  ===================  ===================
+setup slack at SS (sign-off)                +4.7 ps              +18.1 ps
+hold slack at FF (sign-off)                 +4.2 ps              +13.8 ps
+placed and routed cells                     149,601              150,924
+cell area                                   22,650 um2           22,755 um2
+hold buffers, share of cell area            4.16%                4.49%
+power on the workload, TT (estimate)        242.2 mW             242.3 mW
+static IR drop, VDD and VSS (estimate)      1.11% and 0.97%      1.11% and 0.97%
+clock skew among registers (sign-off)       40.1 ps              39.6 ps
+spare islands                               none                 18
+==========================================  ===================  ===================
+
+The figures of release 1.1 are from full-5, and the hold buffer share from its own cell
+check. What full-5 did not run or estimates is what release 1.0's runs left out: the
+memories' insides and their typical-only timing, DRC beyond the sampled windows, LVS
+beyond tracing, and crossings in the ``shift`` mode.
+
+Release 1.1's hand-off views are built by ``make handoff`` into
+``build/bromo_rte_margin/handoff``, from the ECO's layout and sign-off's extraction,
+and each Liberty view is read back into timing and compared with flat timing of the
+routed netlist (integration notes, Hand-off views).
+
+Release 1.1 keeps release 1.0's known limits below, except the thin hold margin. Its
+spare flops stand off the scan chains, and the completion egress stays where release
+1.0's placement put it, at the north end of the channel between the slices (the plan,
+Floorplan), which costs the South port wire but meets its budget.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 4044275. Its release run, ``signoff run signoff/bromo_rte.toml
 --release`` (run release-2), ended in SIGNOFF PASS under the release bars, with 29
@@ -18,7 +88,7 @@ between the two change only documents and run records, and both runs read the sa
 inputs, hash for hash.
 
 Contents
---------
+~~~~~~~~
 
 The release is one commit of the repository, given in the figures below, and the views
 that ``make handoff`` builds from it.
@@ -48,7 +118,7 @@ stale and dropped, so it can no longer land in a connection that is opened later
 interface page gives both rules in its sections Repeat hold-off and Appends.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are GDS, LEF, Liberty at SS, TT and FF, the routed netlist and its copy with
 supply pins, DEF, SPEF at each corner, SDC of each mode, the pin order table, the clock
@@ -58,7 +128,7 @@ list each view with its use in the section Hand-off views. None is committed, an
 from a clean checkout of commit b8fe9e5.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 **Two slices.** The block has two slices, 512 connections and 22 macros, against the
 four slices, 1,024 connections and 44 macros of the first plan. Four slices synthesized
@@ -101,7 +171,7 @@ router cannot reach has not run on a real layout, and the hand-off views have no
 been read into a chip-level flow.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout of the release commit, with the installed tools and the ASAP7
 kit under ``$FLOW_HOME``, these targets rebuild the release. The tools, their versions
@@ -114,12 +184,13 @@ Target                 What it does
                        timing at SS and FF, the early sign-off checks, the project's
                        own checks and the equivalence proofs
 ``make final``         the layout flow alone, from synthesis to the final GDS
-``make signoff``       the final layout, the project's own checks of it, then the whole
+``make signoff-1.0``   the final layout, the project's own checks of it, then the whole
                        sign-off
-``make handoff``       the hand-off views and their manifest
+``make handoff-1.0``   the hand-off views and their manifest
 =====================  ==============================================================
 
-``make signoff`` runs the sign-off command as
+Since release 1.1, ``make signoff`` and ``make handoff`` serve release 1.1, and the two
+targets above keep release 1.0's. ``make signoff-1.0`` runs the sign-off command as
 
 .. code-block:: text
 
@@ -130,7 +201,7 @@ and the release is signed off only when its last line reads SIGNOFF PASS.
 which no item may stay open.
 
 Release figures
----------------
+~~~~~~~~~~~~~~~
 
 Every figure comes from the release run release-2 of commit 4044275, whose figures
 equal those of the whole sign-off full-4 of commit b8fe9e5, or, where the run says

@@ -515,3 +515,15 @@ folder.
      - 
      - 
      - handoff_margin; 16 views, each Liberty view read back within 0.5 ps of setup and 1.2 ps of hold
+   * - full-5
+     - 697e439 (clean clone), margin-9
+     - whole sign-off of release 1.1
+     - 150,924
+     - slack +18.1
+     - 
+     - slack +13.8 (FF)
+     - 
+     - drc pass
+     - 65.9%
+     - 22,755
+     - signoff_margin; SIGNOFF PASS, 29 checks, goals of 10 ps met, 17 figures recorded

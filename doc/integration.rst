@@ -101,20 +101,22 @@ assume 20 ps of setup and 10 ps of hold uncertainty.
 The block contains its own tree from the pin to every flip-flop and memory clock pin.
 At the top you treat ``clk`` as one sink whose insertion is the block's mean register
 arrival, and you balance the spine so that the registers next to each port see their
-clock at that time. The figures below are from the final layout eco-6 and its whole
-sign-off (run full-4).
+clock at that time. The figures below are from release 1.1's final layout margin-9 and
+its whole sign-off (run full-5).
 
-================================================  ===================  ===================  =======
+================================================  ===================  ===================  =========
 Figure                                            SS                   FF                   Run
-================================================  ===================  ===================  =======
-insertion from the pin to every sink              323.7 to 365.3 ps    215.5 to 250.0 ps    eco-6
-skew with the memory clock pins as sinks          41.7 ps              34.5 ps              eco-6
-mean register arrival (budget reference)          324.9 ps             220.4 ps             full-4
-largest gap of a port register from that mean     17.7 ps              10.5 ps              full-4
-================================================  ===================  ===================  =======
+================================================  ===================  ===================  =========
+insertion from the pin to every sink              327.5 to 372.6 ps    219.8 to 258.0 ps    margin-9
+skew with the memory clock pins as sinks          45.1 ps              38.2 ps              margin-9
+mean register arrival (budget reference)          324.9 ps             220.4 ps             full-5
+largest gap of a port register from that mean     17.2 ps              10.3 ps              full-5
+================================================  ===================  ===================  =========
 
 The insertion and skew come from the project's clock report, which reads the late
-arrival at every flip-flop and memory clock pin. The mean register arrival is
+arrival at every flip-flop and memory clock pin, here on sign-off's extraction. Release
+1.0's report read the router's own extraction and gave 4 to 7 ps less for the same
+tree. The mean register arrival is
 sign-off's. It is taken midway between the early and the late arrival, over the
 flip-flops alone. The limits are 380 ps of insertion at every corner and 60 ps of
 skew, and the plan keeps every port register within 30 ps of the mean.
@@ -169,13 +171,13 @@ The abstract gives each strap as a port shape of its pin.
 =============================================  =================  ======
 Figure                                         Value              Run
 =============================================  =================  ======
-power on the workload at 678 ps, TT            242.2 mW           full-4
-memories' share of that power                  196.6 mW           full-4
-static IR drop in the block, VDD               1.11%              full-4
-static IR drop in the block, VSS               0.97%              full-4
+power on the workload at 678 ps, TT            242.3 mW           full-5
+memories' share of that power                  196.6 mW           full-5
+static IR drop in the block, VDD               1.11%              full-5
+static IR drop in the block, VSS               0.97%              full-5
 =============================================  =================  ======
 
-The figures are of the final layout eco-6. The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
+The figures are of release 1.1's final layout. The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
 macro to what the memories' Liberty states, 106 mW for the 22 macros, so the power and
 the drop are estimates. The drop was computed with ideal supplies at every M9 strap,
 against the specification's limit of 3% per rail at TT. Drops at the two levels add, so

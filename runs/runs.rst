@@ -527,3 +527,15 @@ folder.
      - 65.9%
      - 22,755
      - signoff_margin; SIGNOFF PASS, 29 checks, goals of 10 ps met, 17 figures recorded
+   * - ci-9
+     - f95bdbc (clean clone), eco-6 and margin-9
+     - make ci, with the margin ECO
+     - 150,924
+     - +18.0
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 65.9%
+     - 22,755
+     - ci: make ci passed in 18 min 2 s; both final DEFs identical to eco-6's and margin-9's

@@ -7,7 +7,8 @@ SS 0.63 V 100 C. It is built with two slices and serves connections 0 to 511. Th
 behaviour is specified in the Bromo-RTE interface page, and the block's construction in
 the Bromo-RTE plan.
 
-These notes describe release 1.1, which is release 1.0's layout with hold buffers, six
+These notes describe release 1.1 (commit c98fe8e, signed off by run full-5 and passed
+under the release bars by run release-3), which is release 1.0's layout with hold buffers, six
 threshold swaps and spare cells added by an ECO. Its ports, pins, outline and the place
 of every cell of release 1.0 are unchanged, and its clock tree differs only by the 18
 spare flops on its leaves, so a floorplan made for release 1.0 takes release 1.1.

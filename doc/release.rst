@@ -44,8 +44,15 @@ clock tree, pins, pin order, outline and placement against release 1.0, and sets
 of 10 ps of setup and hold. It ended in SIGNOFF PASS with 29 checks in both modes:
 setup +18.1 ps at SS and hold +13.8 ps at FF, the worst of both modes and all corners.
 The frozen check lists only the 18 spare flops, which are new registers on the clock
-tree. Release 1.1 is not released yet, because its release run, ``signoff run
-signoff/bromo_rte_margin.toml --release``, has not run.
+tree.
+
+Release 1.1 is commit c98fe8e. Its release run, ``signoff run
+signoff/bromo_rte_margin.toml --release`` in a clean checkout of that commit (run
+release-3), ended in SIGNOFF PASS under the release bars, with 30 checks passed in
+both modes, no check left unrun and no item open. Its record check found the 17 main
+figures equal to those that full-5 recorded. The commits after 697e439 change only
+documents, pictures and run records, and both runs read the same inputs, hash for
+hash.
 
 ==========================================  ===================  ===================
 Figure                                      Release 1.0          Release 1.1
@@ -61,8 +68,8 @@ clock skew among registers (sign-off)       40.1 ps              39.6 ps
 spare islands                               none                 18
 ==========================================  ===================  ===================
 
-The figures of release 1.1 are from full-5, and the hold buffer share from its own cell
-check. What full-5 did not run or estimates is what release 1.0's runs left out: the
+The figures of release 1.1 are from full-5, which release-3 repeated, and the hold
+buffer share from full-5's own cell check. What the two runs did not run or estimates is what release 1.0's runs left out: the
 memories' insides and their typical-only timing, DRC beyond the sampled windows, LVS
 beyond tracing, and crossings in the ``shift`` mode.
 

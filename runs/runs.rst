@@ -539,3 +539,15 @@ folder.
      - 65.9%
      - 22,755
      - ci: make ci passed in 18 min 2 s; both final DEFs identical to eco-6's and margin-9's
+   * - release-3
+     - c98fe8e (clean clone), margin-9
+     - release run of release 1.1
+     - 150,924
+     - slack +18.1
+     - 
+     - slack +13.8 (FF)
+     - 
+     - drc pass
+     - 65.9%
+     - 22,755
+     - release3; SIGNOFF PASS under the release bars, 30 checks, record matched full-5

@@ -24,23 +24,28 @@ Both rules were added after the RTL freeze (record
 
 ## Sign-off and release
 
-**Release 1.1, signed off at commit 697e439, not yet released.** Release 1.1 is a
+**Release 1.1, commit c98fe8e.** Release 1.1 is a
 margin ECO on release 1.0's final layout, `flow/eco_margin.tcl` (`make eco-margin`):
 1,071 hold buffers, six threshold swaps on the `rst_n` paths and 18 islands of spare
 cells, with no cell of
 release 1.0 moved, removed or resized beyond those swaps, so that the block keeps 10 ps
 of setup and hold by itself and a later logic fix can be made in metal only (record
 [eco_margin](runs/eco_margin.rst)). The RTL, constraints and flow of release 1.0 are
-unchanged. `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 697e439 with
-an empty build folder (run full-5, record [signoff_margin](runs/signoff_margin.rst))
-rebuilt release 1.0's final layout bit for bit, ran the ECO and the project's own
-checks on its layout, and ran the whole sign-off of `signoff/bromo_rte_margin.toml`
-with SIGNOFF PASS in both modes: 29 checks passed, antenna, rebuilt, levels and faults
-had nothing to judge, record wrote its 17 figures into `runs/signoff.csv` beside release
-1.0's, both goals of 10 ps were met, and `signoff/pending` is empty. The sign-off took
-1 h 56 min. Later commits change only documents and run records. The release run,
-`signoff run signoff/bromo_rte_margin.toml --release`, has not run yet, so release 1.0
-stays the released version.
+unchanged. The release run,
+`signoff run signoff/bromo_rte_margin.toml --release -j 8` in a clean clone of commit
+c98fe8e (run release-3, record [release3](runs/release3.rst)), ended in SIGNOFF PASS
+under the release bars: 30 checks passed in both modes, no check was left unrun, and
+its record check found all 17 figures equal to those that the whole sign-off before
+it wrote into `runs/signoff.csv`. That sign-off, `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of commit 697e439 with an empty build folder (run full-5, record
+[signoff_margin](runs/signoff_margin.rst)), rebuilt release 1.0's final layout bit for
+bit, ran the ECO and the project's own checks on its layout, and ran the whole
+sign-off of `signoff/bromo_rte_margin.toml` with SIGNOFF PASS in both modes: 29 checks
+passed, antenna, rebuilt, levels and faults had nothing to judge, record wrote its 17
+figures beside release 1.0's, both goals of 10 ps were met, and `signoff/pending` is
+empty. The commits between 697e439 and c98fe8e change only documents, pictures and
+run records, and both runs read the same inputs, hash for hash. Each run took
+1 h 56 min.
 
 **Release 1.0, commit 4044275.** The release run,
 `signoff run signoff/bromo_rte.toml --release -j 8` in a clean clone of commit 4044275
@@ -54,7 +59,7 @@ full-5 rebuilt it with the same DEF (SHA-256 4c62932b). `make signoff-1.0` runs 
 checks and its whole sign-off, `signoff run signoff/bromo_rte.toml --release` its release
 bars, and `make handoff-1.0` its hand-off views.
 
-What full-5 signed off: the RTL and its bench (the five bench figures, coverage and
+What full-5 and release-3 signed off: the RTL and its bench (the five bench figures, coverage and
 mutants), the synthesized and final netlists (gate-level simulation of every bench run,
 equivalence with the RTL), and release 1.1's final layout margin-9 (frozen against
 release 1.0, placement, power grid, routing, DRC on sampled windows, LVS by tracing,
@@ -76,7 +81,8 @@ f58e7108).
 Figures come from the runs named in the table; the run table and records are in
 [runs/](runs/runs.rst). `full-5` is the whole sign-off of release 1.1's final layout
 `margin-9` (release 1.0's layout eco-6 with the margin ECO of commit 697e439), made by
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 697e439. `margin-9`
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 697e439; the release
+run `release-3` at commit c98fe8e gave the same figures. `margin-9`
 also names the flow's reports and the project's own checks of that layout, which
 `make signoff` ran in full-5 and which sign-off does not measure. Release 1.0's figures
 are from its release run `release-2` and, for the own checks, from `eco-6`. Figures
@@ -84,6 +90,7 @@ that rest on the memories' typical-only timing view are estimates.
 
 | target | limit | release 1.1 | run | release 1.0 (release-2, eco-6) |
 |---|---|---|---|---|
+| sign-off verdict, both modes | SIGNOFF PASS | PASS, 29 checks; under the release bars PASS, 30 checks | full-5, release-3 | PASS, 29 checks under the release bars |
 | clock at SS 0.63 V 100 C | 678 ps; 1.1's own goal: setup slack of 10 ps | setup slack +18.1 ps (sign-off, worst of both modes and three corners) | full-5 | +4.7 ps |
 | hold | met; 1.1's own goal: hold slack of 10 ps | hold slack +13.8 ps at FF (sign-off, worst of both modes and three corners) | full-5 | +4.2 ps |
 | cells | about 80,000 (106,000 at two slices) | 118,514 synthesized, 150,924 placed and routed | full-5 | 118,514 and 149,601 |
@@ -117,8 +124,6 @@ that rest on the memories' typical-only timing view are estimates.
   ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
   no device is extracted. Sign-off's DRC deck ran on 172 of the die's 858 windows.
   The `shift` mode is not searched for crossings, and glitch power is left out.
-- Release 1.1's release run (`signoff run signoff/bromo_rte_margin.toml --release`) has
-  not run, so release 1.1 is signed off by full-5 but not released.
 - Release 1.1 keeps 13.8 ps of hold at FF. Flat timing at the top has read a block's
   internal hold 4 to 6 ps worse on this kit, so a flat chip run can show the worst
   paths at about +8 to +10 ps (integration notes, Timing margin). Release 1.0 kept

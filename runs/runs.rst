@@ -551,3 +551,15 @@ folder.
      - 65.9%
      - 22,755
      - release3; SIGNOFF PASS under the release bars, 30 checks, record matched full-5
+   * - drc-draws
+     - c98fe8e (clean clone), margin-9
+     - sign-off's DRC alone, seeds 2 to 9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drc pass (8 of 8)
+     - 
+     - 
+     - drc_draws_margin; 0 violations in each draw of 172 windows

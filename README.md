@@ -105,7 +105,7 @@ that rest on the memories' typical-only timing view are estimates.
 | clock skew with memories | within 60 ps | 45.1 ps at SS, 38.2 ps at FF (own clock report); 39.6 ps among registers (sign-off) | margin-9, full-5 | 41.7 and 34.5 ps; 40.1 ps |
 | port registers against the mean arrival | within 30 ps | 17.2 ps at SS, 10.3 ps at FF; mean arrival 324.9 ps and 220.4 ps | full-5 | 17.7 and 10.5 ps; 324.9 and 220.4 ps |
 | hold buffers | under 7% of cell area | 4.49% (own cell check) | margin-9 | 4.16% |
-| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows | margin-9, full-5 | 0, 0; 0 on 172 of 858 windows |
+| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows, and 0 in eight more draws of 172 | margin-9, full-5, drc-draws | 0, 0; 0 on 172 of 858 windows |
 | frozen against release 1.0 | logic, clock tree, pins, pin order, outline, placement | passed, with the 18 spare flops listed | full-5 | |
 | spare cells | islands about every 50 um | 18 islands of 14 cells | margin-9 | none |
 | `ack_per_cycle` | at least 1.0 | 1.0 | full-5 | 1.0 |
@@ -122,7 +122,10 @@ that rest on the memories' typical-only timing view are estimates.
   slack of every path at a memory, the power and the IR drop rest on it and are
   estimates. The memories have no layout, so DRC and LVS see only their LEF pins.
   ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
-  no device is extracted. Sign-off's DRC deck ran on 172 of the die's 858 windows.
+  no device is extracted. Sign-off's DRC deck ran on 172 of the die's 858 windows in
+  each run; on release 1.1's layout eight more draws (`--only drc --seed 2` to `9`, run
+  drc-draws, record [drc_draws_margin](runs/drc_draws_margin.rst)) also found 0
+  violations, and how many distinct windows the nine draws cover was not counted.
   The `shift` mode is not searched for crossings, and glitch power is left out.
 - Release 1.1 keeps 13.8 ps of hold at FF. Flat timing at the top has read a block's
   internal hold 4 to 6 ps worse on this kit, so a flat chip run can show the worst

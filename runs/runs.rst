@@ -563,3 +563,15 @@ folder.
      - 
      - 
      - drc_draws_margin; 0 violations in each draw of 172 windows
+   * - ci-10
+     - c0d9d29 (clean clone), eco-6 and margin-9
+     - make ci, with the margin ECO
+     - 150,924
+     - +18.0
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 65.9%
+     - 22,755
+     - ci: .ci/run with an empty HOME passed in 19 min 31 s; both final DEFs identical to eco-6's and margin-9's

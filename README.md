@@ -74,7 +74,8 @@ netlist with the RTL. What was not run or is estimated is listed below.
 against flat timing of the routed netlist. CI on a clean clone of commit f95bdbc (run
 ci-9) passed `make ci` in 18 min 2 s, with the margin ECO and its timing at SS and FF
 in it, and rebuilt both final DEFs bit for bit (release 1.0 4c62932b, release 1.1
-f58e7108).
+f58e7108); `.ci/run` with an empty HOME on a clean clone of commit c0d9d29 (run ci-10)
+passed in 19 min 31 s with the same two DEFs.
 
 ## Targets and measured results
 

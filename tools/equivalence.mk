@@ -9,8 +9,6 @@ EQCHECK_TOP := bromo_rte
 EQCHECK_HINTS ?= $(FLOW_BUILD)/synth/stages
 EQCHECK_THREADS ?= 4
 
-# Run folder and synthesis stages of the margin ECO's check, which the root Makefile passes on
-EQUIVALENCE_MARGIN_VARS = EQCHECK_BUILD=$(MARGIN_BUILD)/eqcheck EQCHECK_HINTS=$(FLOW_BUILD)/synth/stages
 EQCHECK_WALL ?= 1800
 EQCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -9,6 +9,7 @@ SCAN_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macro
 SCAN_SIMULATOR := poppy
 SCAN_LAYOUT_TOOL := laypnr
 SCAN_SEED ?= 1
+SCAN_TRACE_FLAGS ?= --chained-spares
 
 .PHONY: scan-shift
 
@@ -25,7 +26,7 @@ $(SCAN_BUILD)/place.v: $(SCAN_DATABASE) tests/scan/write_netlist.tcl
 scan-shift: $(NETLIST)
 	@mkdir -p $(SCAN_BUILD)
 	@set -o pipefail; python3 tests/scan/scan_netlist.py $(NETLIST) --kit-models $(SCAN_KIT_MODELS) \
-	  --models $(SCAN_MODELS) --cells-out $(SCAN_BUILD)/cells.v --table-out $(SCAN_BUILD)/chains.txt \
+	  --models $(SCAN_MODELS) --cells-out $(SCAN_BUILD)/cells.v --table-out $(SCAN_BUILD)/chains.txt $(SCAN_TRACE_FLAGS) \
 	  | tee $(SCAN_BUILD)/trace.log
 	@set -o pipefail; timeout 900 $(SCAN_SIMULATOR) sim --timescale 1ns/10ps -nospecify --threads 4 --build-threads 4 \
 	  --seed $(SCAN_SEED) rtl/rte_pkg.sv $(SCAN_BUILD)/cells.v $(SCAN_MODELS) $(NETLIST) \

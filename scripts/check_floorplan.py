@@ -48,6 +48,8 @@ def parse_arguments():
     parser.add_argument("--balance", type=int, default=2, help="greatest difference in flops between chains")
     parser.add_argument("--scan-enable-fanout", type=int, default=128, help="most loads on one net of the scan_en tree")
     parser.add_argument("--top-layer", default="M7", help="highest signal routing layer")
+    parser.add_argument("--south-depth", type=float, default=15.0, help="greatest distance in um of the South port's cells from the south core edge")
+    parser.add_argument("--south-margin", type=float, default=12.0, help="greatest distance in um of the South port's cells beyond the span of the cpl_ pins")
     arguments = parser.parse_args()
     arguments.lef = arguments.lef or default_lefs
     return arguments
@@ -436,6 +438,50 @@ def wire_layers(wire, decoder):
     return layers
 
 
+def check_south_port(block, arguments, units):
+    pins = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("cpl_")]
+    if not pins:
+        return False, "no cpl_ pins", []
+    pin_x0 = min(bterm.getBBox().xMin() for bterm in pins) / units
+    pin_x1 = max(bterm.getBBox().xMax() for bterm in pins) / units
+    members = {inst.getName(): inst for inst in block.getInsts()
+               if inst.getName().startswith("u_cpl_port.") or inst.getName().startswith("reset_south")}
+    for bterm in pins:
+        net = bterm.getNet()
+        if net is not None:
+            for iterm in net.getITerms():
+                members[iterm.getInst().getName()] = iterm.getInst()
+    misses = []
+    if not any(name.startswith("u_cpl_port.") for name in members):
+        misses.append("no cell of u_cpl_port")
+    if not any(name.startswith("reset_south") for name in members):
+        misses.append("no reset_south register")
+    region = next((region for region in block.getRegions() if region.getName() == "south_port"), None)
+    grouped = set()
+    if region is None:
+        misses.append("no region south_port")
+    else:
+        for group in region.getGroups():
+            for inst in group.getInsts():
+                grouped.add(inst.getName())
+                members.setdefault(inst.getName(), inst)
+    core_y0 = block.getCoreArea().yMin() / units
+    x0 = pin_x0 - arguments.south_margin
+    x1 = pin_x1 + arguments.south_margin
+    y1 = core_y0 + arguments.south_depth
+    outside = []
+    for name, inst in sorted(members.items()):
+        box = inst.getBBox()
+        if box.xMin() / units < x0 or box.xMax() / units > x1 or box.yMax() / units > y1:
+            outside.append(f"{name} at ({box.xMin() / units:.1f}, {box.yMin() / units:.1f}) um")
+        if region is not None and name not in grouped:
+            misses.append(f"{name} is not in the region's group")
+    misses.extend(f"{place} lies outside the South port area" for place in outside)
+    detail = (f"{len(members)} cells of the South port, {len(outside)} outside {x0:.1f} to {x1:.1f} um in x "
+              f"and {arguments.south_depth:.0f} um above the core edge")
+    return not misses, detail, misses[:20] + ([f"and {len(misses) - 20} more"] if len(misses) > 20 else [])
+
+
 def check_layers(block, arguments, units, tech):
     top = tech.getDB().getTech().findLayer(arguments.top_layer)
     if top is None:
@@ -492,6 +538,7 @@ def main():
         ("keep-outs", lambda: check_keepouts(block, arguments, units)),
         ("pins", lambda: check_pins(block, arguments, units)),
         ("chains", lambda: check_chains(block, arguments, units)),
+        ("South port", lambda: check_south_port(block, arguments, units)),
         ("routing layers", lambda: check_layers(block, arguments, units, tech)),
     ]
     passed = 0

@@ -147,6 +147,8 @@ def main():
     parser.add_argument("--table-out", required=True)
     parser.add_argument("--spares", default=r"spare_\d+_flop",
                         help="names of spare flops, which stand off the chains with D, SI and SE tied low")
+    parser.add_argument("--chained-spares", action="store_true",
+                        help="spare flops must be on the chains like any other flop")
     arguments = parser.parse_args()
 
     # Read the cell models and the netlist
@@ -247,8 +249,13 @@ def main():
     # Take out the spare flops, each of whose data, scan input and scan enable a low tie
     # drives. A flop of that name with any other input stays among the unchained ones.
     spares = set()
+    chained_spares = sum(1 for name in on_chain if re.fullmatch(arguments.spares, name))
+    print(f"scan: {chained_spares} spare flops on the chains")
     for cell, name, pins in instances:
         if name not in scan_flops or name in on_chain or not re.fullmatch(arguments.spares, name):
+            continue
+        if arguments.chained_spares:
+            print(f"scan: spare flop {name} is on no chain")
             continue
         sources = [driver.get(canonical(pins[pin][0], alias_of)) if pins.get(pin) else None for pin in ("D", "SI", "SE")]
         if all(source and source[0].startswith("TIELO") for source in sources):

@@ -2,22 +2,26 @@
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
-SIGNOFF_CONFIG := signoff/bromo_rte.toml
+SIGNOFF_CONFIG := signoff/bromo_rte-1.2.toml
 BUILD := build
 
-# Release 1.1 is a margin ECO on the final database of release 1.0, in a build folder of its own
-MARGIN_BUILD := build/bromo_rte_margin
-MARGIN_CONFIG := signoff/bromo_rte_margin.toml
-MARGIN_VARS = FLOW_BUILD=$(MARGIN_BUILD) FLOW_ECO_START=$(FLOW_BUILD)/final/bromo_rte.odb \
-  SCAN_BUILD=$(MARGIN_BUILD)/scan_shift $(EQUIVALENCE_MARGIN_VARS)
-MARGIN_MAKE = $(MAKE) --no-print-directory $(MARGIN_VARS)
+# Releases 1.0 and 1.1 are built from the commit of release 1.1, whose flow rebuilds
+# release 1.0's layout first and then runs the margin ECO on it, in a folder of their own
+RELEASE_COMMIT := c98fe8e87956cd44f1a9eaf29a56e8d540c87537
+RELEASE_DIR := build/release-1.1
+RELEASE_1_0_DEF := $(RELEASE_DIR)/build/bromo_rte/final/bromo_rte.def
+RELEASE_1_1_DEF := $(RELEASE_DIR)/build/bromo_rte_margin/final/bromo_rte.def
+RELEASE_1_0_SHA256 := 4c62932b6ae42c0b7aabb99eba9bba5008dd7889820490d1a186a82858ef7bc1
+RELEASE_1_1_SHA256 := f58e71085d678b321af40a5e0dd2f8defe2b4e7bc057dd1e82182ad0043982c0
+RELEASE_MAKE = $(MAKE) --no-print-directory -C $(RELEASE_DIR) THREADS=8
 
 # Placed design targets: 11 macros per slice at NUM_SLICES = 2, and the placed
 # utilization allowed once scan flops, repair buffers and taps are in
 MACRO_COUNT := 22
 MAX_UTILIZATION := 72
 
-.PHONY: all lint bench ci ci-parts early check-floorplan signoff-function signoff handoff help eco-margin signoff-1.0 handoff-views handoff-1.0
+.PHONY: all lint bench ci ci-parts early check-floorplan check-floorplan-routed signoff-function signoff handoff help handoff-views \
+  releases signoff-1.0 signoff-1.1 handoff-1.0 handoff-1.1
 
 all: place
 
@@ -27,7 +31,7 @@ help:
 	@echo "make model             the two Murphi models (outside CI)"
 	@echo "make synth|floorplan|place   the layout flow"
 	@echo "make early             sign-off's early checks on the placed DEF"
-	@echo "make check-floorplan   the placed design against the floorplan and scan targets"
+	@echo "make check-floorplan   the placed design against the floorplan and scan targets (check-floorplan-routed: the final one)"
 	@echo "make fourstate         four-state check that no control output is unknown after reset"
 	@echo "make stale             appends held across a close and reopen are dropped"
 	@echo "make wrap              repeat hold-off across two wraps of the time base"
@@ -35,11 +39,10 @@ help:
 	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
 	@echo "make cts|route|eco|final   the layout flow on to the GDS and the timing at SS and FF; eco repairs what routing left"
-	@echo "make handoff           release 1.1: every hand-off view of the ECO's layout, with its manifest"
-	@echo "make handoff-1.0       release 1.0: every hand-off view of its final layout"
-	@echo "make eco-margin        release 1.1: the margin ECO on release 1.0's final database, to its GDS"
-	@echo "make signoff           release 1.1: the own checks of the ECO's layout, then its whole sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
-	@echo "make signoff-1.0       release 1.0: the own checks of its routed layout, then its whole sign-off"
+	@echo "make handoff           release 1.2: every hand-off view of the final layout, with its manifest"
+	@echo "make signoff           release 1.2: the own checks of the final layout, then its whole sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
+	@echo "make releases          releases 1.0 and 1.1: their layouts, rebuilt from release 1.1's commit, held to their SHA-256"
+	@echo "make signoff-1.0|signoff-1.1|handoff-1.0|handoff-1.1   sign-off or hand-off views of an earlier release, from that commit"
 	@echo "make equiv-synth|equiv-routed   prove the synthesized or routed netlist equal to the RTL"
 	@echo "make ci                what CI runs"
 
@@ -71,65 +74,87 @@ signoff-function:
 early: $(FLOW_BUILD)/place.def
 	@signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
 
-# Hold the placed layout to the floorplan and scan targets
-check-floorplan: $(FLOW_BUILD)/place.def
-	@openroad -python -exit -no_init scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def \
+# Hold the placed layout, or the final one, to the floorplan and scan targets
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/place.def
+check-floorplan: $(FLOORPLAN_DEF)
+	@openroad -python -exit -no_init scripts/check_floorplan.py --def $(FLOORPLAN_DEF) \
 	  --max-utilization $(MAX_UTILIZATION) --macros $(MACRO_COUNT)
+
+check-floorplan-routed: $(FLOW_BUILD)/final/bromo_rte.def
+	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$<
 
 # Shift through the chains of the placed netlist
 scan-placed: $(FLOW_BUILD)/place.odb
 	@$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FLOW_BUILD)/place.odb
 
 # Run what CI runs at eight threads: the source checks, the flow to the GDS with the
-# timing at SS and FF, sign-off's early checks, the own checks of both layouts, the
-# equivalence of the synthesized and routed netlists with the RTL, and the margin ECO
-# with its timing at SS and FF
+# timing at SS and FF, sign-off's early checks, the own checks of the layout and the
+# equivalence of the synthesized and routed netlists with the RTL
 ci: THREADS := 8
 ci:
 	@$(MAKE) --no-print-directory -j 2 ci-parts
+	$(call own_check,check-floorplan-routed,check_floorplan)
 	$(call own_check,scan-routed,scan_shift)
 	$(call own_check,clock-routed,clock_report)
 	$(call own_check,cells-routed,check_cells)
 	@$(MAKE) --no-print-directory equiv-synth
 	@$(MAKE) --no-print-directory equiv-routed
-	@$(MARGIN_MAKE) $(MARGIN_BUILD)/reports/final_ss.rpt $(MARGIN_BUILD)/reports/final_ff.rpt
 	@echo "ci: passed"
 
 # Run the source checks beside the flow, two jobs at a time, to keep CI short
 ci-parts: lint fourstate stale wrap signoff-function place early check-floorplan scan-placed final
 
-# Run the own checks of release 1.1's layout, then the whole sign-off of the files that
-# signoff/bromo_rte_margin.toml names
-signoff: eco-margin
-	$(call own_check,scan-routed $(MARGIN_VARS),scan_shift)
-	$(call own_check,fourstate,fourstate)
-	$(call own_check,clock-routed $(MARGIN_VARS),clock_report)
-	$(call own_check,cells-routed $(MARGIN_VARS),check_cells)
-	@$(MARGIN_MAKE) equiv-routed
-	@signoff run $(MARGIN_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/margin
-
-# Run release 1.0's own checks and its whole sign-off, of the files that
-# signoff/bromo_rte.toml names
-signoff-1.0: final
+# Run the own checks of the final layout, then the whole sign-off of the files that
+# the configuration names, whose frozen check reads release 1.1's final DEF
+signoff: final releases
+	$(call own_check,check-floorplan,check_floorplan)
+	$(call own_check,check-floorplan-routed,check_floorplan)
 	$(call own_check,scan-routed,scan_shift)
 	$(call own_check,fourstate,fourstate)
 	$(call own_check,clock-routed,clock_report)
 	$(call own_check,cells-routed,check_cells)
+	@$(MAKE) --no-print-directory equiv-routed
 	@signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
-# Run the margin ECO on release 1.0's final database, on to its GDS and timing at SS and FF
-eco-margin: final
-	@$(MARGIN_MAKE) final
-
-# Write the hand-off views and copies of the routed block of a build folder
+# Write the hand-off views of the final layout
 handoff-views: $(FLOW_HANDOFF)
 	@echo "handoff: $(FLOW_HANDOFF_DIR)"
 	@ls -l $(FLOW_HANDOFF_DIR)
 
-# Write release 1.1's hand-off views, from the ECO's layout
-handoff: eco-margin
-	@$(MARGIN_MAKE) handoff-views
-
-# Write release 1.0's hand-off views
-handoff-1.0: final
+handoff: final
 	@$(MAKE) --no-print-directory handoff-views
+
+# Take the files of release 1.1's commit, which this clone must hold
+$(RELEASE_DIR)/Makefile:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "releases: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
+	@mkdir -p $(@D)
+	@git archive $(RELEASE_COMMIT) | tar -x -C $(@D)
+	@echo "releases: files of commit $(RELEASE_COMMIT) in $(@D)"
+
+# Rebuild the layouts of releases 1.0 and 1.1 and hold each final DEF to its SHA-256
+releases: $(RELEASE_DIR)/Makefile
+	@$(RELEASE_MAKE) eco-margin
+	@status=0; \
+	for entry in 1.0:$(RELEASE_1_0_DEF):$(RELEASE_1_0_SHA256) 1.1:$(RELEASE_1_1_DEF):$(RELEASE_1_1_SHA256); do \
+	  IFS=: read -r release def expected <<< "$$entry"; \
+	  found=$$(sha256sum $$def | cut -d ' ' -f 1); \
+	  if [ "$$found" = "$$expected" ]; then \
+	    echo "releases: release $$release final DEF rebuilt bit for bit, SHA-256 $$found"; \
+	  else \
+	    echo "releases: release $$release final DEF has SHA-256 $$found, not $$expected"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Run an earlier release's own checks and whole sign-off, or write its hand-off views
+signoff-1.0: releases
+	@$(RELEASE_MAKE) signoff-1.0
+
+signoff-1.1: releases
+	@$(RELEASE_MAKE) signoff
+
+handoff-1.0: releases
+	@$(RELEASE_MAKE) handoff-1.0
+
+handoff-1.1: releases
+	@$(RELEASE_MAKE) handoff

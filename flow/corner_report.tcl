@@ -9,13 +9,8 @@ read_db $build_dir/final/$top.odb
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Extract the routed wires, or take those that an ECO extracted
-if {[info exists ::env(CORNER_PARASITICS)]} {
-  file copy -force $::env(CORNER_PARASITICS) $build_dir/final/${top}_$corner.spef
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/final/${top}_$corner.spef
-}
+# Take the wires that the open extractor read from the final DEF
+file copy -force $::env(CORNER_PARASITICS) $build_dir/final/${top}_$corner.spef
 read_spef $build_dir/final/${top}_$corner.spef
 source constraints/bromo_rte.sdc
 

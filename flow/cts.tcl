@@ -16,9 +16,12 @@ unset_dont_use $clock_buffers
 # Build the tree with the memories' clock pins on it, so that they are balanced with
 # the registers. Buffers hung on the built tree to clock the memories 25 ps ahead
 # slowed the registers below the nets that they loaded, took the routed skew to
-# 62.6 ps and saved no hold cells.
+# 62.6 ps and saved no hold cells. Aim the leaves at 55 ps of slew at SS, and route
+# every level above them at double width and spacing. On one placement the routed
+# insertion at SS was 386.7 ps with the builder's own slew aim of 37.5 ps and no wide
+# wires, 375.4 ps with the aim of 55 ps, and 358.3 ps with the wide wires as well.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-  -max_skew 30 -max_sink_slew 55 -apply_ndr none
+  -max_skew 30 -max_sink_slew 55 -max_slew 55 -apply_ndr full
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
@@ -42,6 +45,16 @@ while {$net ne ""} {
   }
 }
 
+# Order the scan chains again by the built tree
+source flow/scan_crossings.tcl
+set crossings_before [scan_crossings "chains by place"]
+set ::scan_order clock
+source flow/scan_stitch.tcl
+set crossings_after [scan_crossings "chains by clock tree"]
+if {[lindex $crossings_after 3] != [lindex $crossings_before 3]} {
+  error "cts: the chains hold [lindex $crossings_after 3] flops after ordering, [lindex $crossings_before 3] before"
+}
+
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 source constraints/bromo_rte.sdc
@@ -63,10 +76,12 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 set hold_area 0.0
+set hold_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     set master [$inst getMaster]
     set hold_area [expr {$hold_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    incr hold_cells
   }
 }
 

@@ -9,15 +9,24 @@ file mkdir $report_dir
 set_wire_rc -clock -layer M5
 set started [clock seconds]
 
-# Extract the routed wires and read them for each loaded corner. ASAP7 has one rules
-# file, so one extraction serves every corner.
+# Extract the routed wires as sign-off does, with the open extractor, and read them for
+# both corners. The router's own extraction read the worst setup and hold paths 6 to
+# 7 ps better than sign-off on the same layout.
 proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
+  set def $::build_dir/$name.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $::build_dir/$name.spef
+  exec openroad -exit -no_init flow/extract_rc.tcl > $::build_dir/${name}_extract.log 2>@1
   foreach corner $::corners {
     read_spef -corner $corner $::build_dir/$name.spef
   }
+  file delete $def
 }
+
+# Slack to reach at SS and FF, in ps, on that extraction
+set setup_margin 14
+set hold_margin 14
 
 # Read setup at SS, hold at FF and the limit counts, and print them
 proc timing_state {label} {
@@ -26,18 +35,74 @@ proc timing_state {label} {
     setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]] \
     hold_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
     hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ff] min]] \
-    setup_ends [sta::endpoint_violation_count max] \
-    hold_ends [sta::endpoint_violation_count min] \
+    setup_ends [llength [find_timing_paths -path_delay max -scene ss -slack_max $::setup_margin \
+      -group_path_count 100000]] \
+    hold_ends [llength [find_timing_paths -path_delay min -scene ff -slack_max $::hold_margin \
+      -group_path_count 100000]] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
   dict with state {
     puts [format "eco: %s, setup WNS %.1f ps (TNS %.1f) at SS, hold WNS %.1f ps (TNS %.1f) at FF" \
       $label $setup_wns $setup_tns $hold_wns $hold_tns]
-    puts "eco: $label, $setup_ends setup and $hold_ends hold endpoints failing,\
+    puts "eco: $label, $setup_ends setup and $hold_ends hold endpoints under the margins,\
       $slew slew, $capacitance capacitance and $fanout fanout violations"
   }
   return $state
+}
+
+# Write the three worst setup paths at SS and hold paths at FF
+proc worst_paths {label} {
+  report_checks -path_delay max -scene ss -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+    > $::report_dir/eco_${label}_setup.rpt
+  report_checks -path_delay min -scene ff -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+    > $::report_dir/eco_${label}_hold.rpt
+}
+
+# Find the same cell in the next faster threshold, which has the same footprint
+proc faster_master {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return [[ord::get_db] findMaster $faster]
+  }
+  return NULL
+}
+
+# Swap the slowest logic cell of the worst setup path at SS to a faster threshold,
+# until the path meets the margin. Repair leaves the port buffers alone, because they
+# are dont_touch, and the worst paths can run through them.
+proc swap_thresholds {limit} {
+  set swapped {}
+  for {set round 1} {$round <= $limit} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -scene ss -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq "" || [get_property $path slack] >= $::setup_margin} break
+    set chosen ""
+    set chosen_delay -1.0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$previous ne "" && $inst ne "NULL" && [sta::pin_direction $pin] eq "output"} {
+        set master [$inst getMaster]
+        if {![$master isSequential] && [faster_master $master] ne "NULL" && $arrival - $previous > $chosen_delay} {
+          set chosen $inst
+          set chosen_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$chosen eq ""} break
+    set old [[$chosen getMaster] getName]
+    set kept [$chosen isDoNotTouch]
+    $chosen setDoNotTouch 0
+    $chosen swapMaster [faster_master [$chosen getMaster]]
+    $chosen setDoNotTouch $kept
+    lappend swapped [$chosen getName]
+    puts [format "eco: %s %s to %s on a path of %.1f ps slack, its stage %.1f ps" \
+      [$chosen getName] $old [[$chosen getMaster] getName] [get_property $path slack] $chosen_delay]
+  }
+  return $swapped
 }
 
 # List a net's pins, as a key that changes when any connection does
@@ -68,18 +133,10 @@ proc unbuffered_ports {} {
   return $ports
 }
 
-# Aim setup at SS 12 ps past zero. Sign-off's extraction gives each net of the input
-# port paths up to 1.2 fF more load than the flow's, which left rst_n to reset_pin at
-# -3.4 ps where the flow read +4.8 ps.
-set setup_margin 12
-
-# Count the failing endpoints, limit violations and unbuffered ports of a timing state,
-# and a setup slack under the margin as one more
+# Count the endpoints under the margins, limit violations and unbuffered ports of a
+# timing state
 proc failures {state} {
   set count [llength [unbuffered_ports]]
-  if {[dict get $state setup_wns] < $::setup_margin} {
-    incr count
-  }
   foreach key {setup_ends hold_ends slew capacitance fanout} {
     incr count [dict get $state $key]
   }
@@ -139,6 +196,7 @@ proc note_changes {added resized removed rerouted markers} {
 read_extraction eco_before
 source constraints/bromo_rte.sdc
 set before [timing_state before]
+worst_paths before
 foreach bterm [unbuffered_ports] {
   puts "eco: before, port [$bterm getName] reaches logic with no buffer"
 }
@@ -190,8 +248,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   # took 4,082 buffers for 46 ends.
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_placing_again
-  repair_timing -hold -hold_margin 10 -hold_missed_only -skip_placing_again
+  set swapped [swap_thresholds 40]
+  puts "eco: pass $pass, [llength $swapped] cells swapped to a faster threshold"
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_placing_again
+  }
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_placing_again
 
   # Put a buffer back between each such port and its logic, beside the port
   foreach bterm [unbuffered_ports] {
@@ -366,16 +428,17 @@ foreach master [lsort [dict keys $masters]] {
 puts "eco: [llength [dict get $changes moved]] cells moved"
 puts [format "eco: setup WNS at SS %.1f -> %.1f ps, hold WNS at FF %.1f -> %.1f ps" \
   [dict get $before setup_wns] [dict get $after setup_wns] [dict get $before hold_wns] [dict get $after hold_wns]]
+worst_paths after
 set stage eco
 source flow/stage_report.tcl
 note_changes [llength [dict get $changes added]] [llength [dict get $changes resized]] \
   [llength [dict get $changes removed]] [dict size $rerouted] $markers
 puts "eco: run time [expr {[clock seconds] - $started}] s"
 
-# Fail on negative setup slack at SS and negative hold slack at FF
-if {[dict get $after setup_wns] < 0} {
+# Fail under the 10 ps of setup at SS and hold at FF that sign-off must read
+if {[dict get $after setup_wns] < 10} {
   error [format "eco: setup WNS %.1f ps at SS" [dict get $after setup_wns]]
 }
-if {[dict get $after hold_wns] < 0} {
+if {[dict get $after hold_wns] < 10} {
   error [format "eco: hold WNS %.1f ps at FF" [dict get $after hold_wns]]
 }

@@ -36,17 +36,16 @@ $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/bromo_rte.v flow/floor
 $(eval $(call content_stamp,macros,$(FLOW_BUILD)/floorplan.odb flow/macros.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,pins,$(FLOW_BUILD)/macros.odb flow/pins.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/pins.odb flow/pdn.tcl $(FLOW_SETUP)))
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_SETUP) $(wildcard flow/scan_stitch.tcl)))
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_REPORTS) $(FLOW_SETUP)))
-$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_REPORTS) $(FLOW_SETUP)))
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/stage_report.tcl $(FLOW_SETUP)))
-ifeq ($(FLOW_ECO_START),)
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl flow/scan_stitch.tcl flow/scan_crossings.tcl \
+  $(FLOW_REPORTS) $(FLOW_SETUP)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb flow/route.tcl flow/extract_rc.tcl $(FLOW_REPORTS) $(FLOW_SETUP)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract_rc.tcl flow/stage_report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,final,$(FLOW_BUILD)/eco.odb flow/final.tcl $(FLOW_SETUP)))
-else
-$(eval $(call content_stamp,eco_margin,$(FLOW_ECO_START) flow/eco_margin.tcl flow/extract_rc.tcl $(FLOW_SETUP)))
-endif
+$(eval $(call content_stamp,extract,$(FLOW_BUILD)/final/bromo_rte.def flow/extract_rc.tcl))
 $(eval $(call content_stamp,gds,$(FLOW_BUILD)/final/bromo_rte.def flow/gds.py))
-$(eval $(call content_stamp,corner,$(FLOW_BUILD)/final/bromo_rte.odb flow/corner_report.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,corner,$(FLOW_BUILD)/final/bromo_rte.odb $(FLOW_BUILD)/final/bromo_rte.spef flow/corner_report.tcl \
+  $(FLOW_SETUP)))
 $(eval $(call content_stamp,report,$(FLOW_BUILD)/place.odb flow/report.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place.odb flow/image.tcl))
 $(eval $(call content_stamp,image_final,$(FLOW_BUILD)/final/bromo_rte.def flow/image.tcl))
@@ -86,24 +85,13 @@ $(FLOW_BUILD)/final/bromo_rte_units.png: $(FLOW_BUILD)/stamps/image_units.sum
 	@grep -E "^unit_picture: wrote" $(FLOW_BUILD)/final/unit_picture.log
 	@test -s $@
 
-# Write the final database, DEF and netlist from the repaired layout, or, in the build
-# folder of an ECO, from the ECO on the database that FLOW_ECO_START names
-ifeq ($(FLOW_ECO_START),)
+# Write the final database, DEF and netlist from the repaired layout
 $(FLOW_BUILD)/final/bromo_rte.odb: $(FLOW_BUILD)/stamps/final.sum
 	@mkdir -p $(@D)
 	@echo "flow: final database"
 	@rm -f $@
 	@$(call run_layout,final)
 	@test -s $@ || { echo "flow: final wrote no database"; exit 1; }
-else
-$(FLOW_BUILD)/final/bromo_rte.odb: $(FLOW_BUILD)/stamps/eco_margin.sum
-	@mkdir -p $(@D)
-	@echo "flow: margin ECO on $(FLOW_ECO_START)"
-	@rm -f $@
-	@ECO_START=$(FLOW_ECO_START) CORNER="ss ff" $(call run_layout,eco_margin)
-	@grep -E "^eco_margin: [a-z_]+ " $(FLOW_BUILD)/eco_margin.log
-	@test -s $@ || { echo "flow: the ECO wrote no database"; exit 1; }
-endif
 
 $(FLOW_BUILD)/final/bromo_rte.def $(FLOW_BUILD)/final/bromo_rte.v: $(FLOW_BUILD)/final/bromo_rte.odb
 	@test -s $@
@@ -117,13 +105,19 @@ $(FLOW_BUILD)/final/bromo_rte.gds: $(FLOW_BUILD)/stamps/gds.sum
 	@grep -E "^gds:" $(FLOW_BUILD)/final/gds.log
 	@test -s $@
 
-# Time the final layout with one corner loaded, as sign-off does. An ECO's build
-# folder times it on the parasitics that the ECO extracted.
-FLOW_CORNER_ENV := $(if $(FLOW_ECO_START),CORNER_PARASITICS=$(FLOW_BUILD)/eco_margin_after.spef)
+# Extract the final DEF with the open extractor, as sign-off does
+$(FLOW_BUILD)/final/bromo_rte.spef: $(FLOW_BUILD)/stamps/extract.sum
+	@echo "flow: extraction of the final layout"
+	@rm -f $@
+	@EXTRACT_DEF=$(FLOW_BUILD)/final/bromo_rte.def EXTRACT_SPEF=$@ openroad -exit -no_init flow/extract_rc.tcl \
+	  > $(FLOW_BUILD)/final/extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/final/extract.log; exit 1; }
+	@test -s $@
+
+# Time the final layout with one corner loaded, as sign-off does, on that extraction
 $(FLOW_BUILD)/reports/final_%.rpt: $(FLOW_BUILD)/stamps/corner.sum
 	@mkdir -p $(@D)
 	@echo "flow: final timing at $*"
-	@CORNER=$* $(FLOW_CORNER_ENV) $(call run_layout,corner_report,corner_$*)
+	@CORNER=$* CORNER_PARASITICS=$(FLOW_BUILD)/final/bromo_rte.spef $(call run_layout,corner_report,corner_$*)
 	@grep -E "^corner:" $(FLOW_BUILD)/corner_$*.log
 	@test -s $@
 

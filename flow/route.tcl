@@ -103,10 +103,12 @@ detailed_placement
 global_route -end_incremental
 set dbu [$block getDbUnitsPerMicron]
 set route_hold_area 0.0
+set route_hold_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     set master [$inst getMaster]
     set route_hold_area [expr {$route_hold_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    incr route_hold_cells
   }
 }
 estimate_parasitics -global_routing
@@ -148,15 +150,21 @@ write_db $build_dir/route.odb
 write_def $build_dir/route.def
 write_verilog $build_dir/route.v
 
-# Report the stage on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+# Report the stage on the wires that the open extractor reads from the DEF, as sign-off does
+set ::env(EXTRACT_DEF) $build_dir/route.def
+set ::env(EXTRACT_SPEF) $build_dir/route.spef
+exec openroad -exit -no_init flow/extract_rc.tcl > $build_dir/route_extract.log 2>@1
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
 source constraints/bromo_rte.sdc
 set handle [open $report_dir/cts.rpt]
-regexp -line {^hold_cell_area_um2 ([\d.]+)} [read $handle] -> cts_hold_area
+set text [read $handle]
 close $handle
+regexp -line {^hold_cell_area_um2 ([\d.]+)} $text -> cts_hold_area
+regexp -line {^hold_cells (\d+)} $text -> cts_hold_cells
 set hold_area [expr {$cts_hold_area + $route_hold_area}]
+set hold_cells [expr {$cts_hold_cells + $route_hold_cells}]
 set stage route
 source flow/clock_report.tcl
 source flow/stage_report.tcl

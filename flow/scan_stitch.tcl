@@ -110,7 +110,9 @@ foreach cell [all_registers -edge_triggered -cells] {
     continue
   }
   set box [$inst getBBox]
-  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops [list $x $y $inst $x]
 }
 if {[llength $strays]} {
   foreach stray [lrange $strays 0 19] {
@@ -121,6 +123,33 @@ if {[llength $strays]} {
 set flop_count [llength $flops]
 if {$flop_count < 2 * $chain_count} {
   error "scan_stitch: only $flop_count scan flops for $chain_count chains"
+}
+
+# Once the clock tree is built, order by the cell that drives each flop's clock, so
+# that the flops of one leaf follow each other and a shift path seldom crosses from
+# one branch of the tree to another, where skew calls for hold buffers. Each leaf
+# takes its driver's place, and its flops keep their order by place within it. A flop
+# still joins the stripe where it stands, so that no chain enters a stripe twice.
+set scan_order [expr {[info exists ::scan_order] ? $::scan_order : "place"}]
+if {$scan_order eq "clock"} {
+  set leaf_numbers [dict create]
+  set keyed {}
+  foreach flop [lsort -integer -index 1 [lsort -integer -index 0 $flops]] {
+    lassign $flop x y inst
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan_stitch: the clock of [$inst getName] has no driver"
+    }
+    set leaf [[$driver getInst] getName]
+    if {![dict exists $leaf_numbers $leaf]} {
+      dict set leaf_numbers $leaf [dict size $leaf_numbers]
+    }
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    set number [expr {[dict get $leaf_numbers $leaf] % 1000}]
+    lappend keyed [list [expr {$leaf_x * 1000 + $number}] [expr {$leaf_y * 1000 + $number}] $inst $x]
+  }
+  set flops $keyed
+  puts "scan_stitch: ordering by the clock tree, [dict size $leaf_numbers] clock drivers"
 }
 
 # Order the scan ports west to east by the x of scan_in
@@ -156,7 +185,7 @@ for {set rank 0} {$rank < $chain_count} {incr rank} {
   foreach flop $members {
     set stripe 0
     foreach boundary $boundaries {
-      if {[lindex $flop 0] >= $boundary} {
+      if {[lindex $flop 3] >= $boundary} {
         incr stripe
       }
     }
@@ -248,123 +277,133 @@ foreach chain_entry $chains {
     set sink [$buffer findITerm A]
   }
 
-  # Drive scan_out from the last flop and drop the tie
+  # Drive scan_out from the last flop and drop the tie. Placement keeps the port
+  # buffer dont_touch, so lift that for the new connection.
+  set kept [[$sink getInst] isDoNotTouch]
+  [$sink getInst] setDoNotTouch 0
   $sink disconnect
   $sink connect $net
+  [$sink getInst] setDoNotTouch $kept
   scan_remove_dead_driver $old_net
 }
 
-# Take down the repeaters that placement hung on scan_en
-# Timing-driven placement buffers the net its own way, with inverter pairs and small
-# buffers that later repairs resize and rebuffer, and such a tree reached 342 ps of slew
-# at SE pins against their 320 ps limit once routed. The stitch therefore always builds
-# the tree below, and marks it dont_touch to keep it through later repairs.
-set leaf_fanout 16
-set trunk_fanout 6
-set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-set sinks {}
-set repeaters {}
-set nets [list [list $scan_enable_net 0]]
-while {[llength $nets]} {
-  set next {}
-  foreach entry $nets {
-    lassign $entry net parity
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || ![scan_is_repeater $inst]} {
-        if {$parity} {
-          error "scan_stitch: [$inst getName] gets scan_en inverted"
-        }
-        lappend sinks $iterm
-        continue
-      }
-      set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-      lappend next [list [[$inst getFirstOutput] getNet] [expr {($parity + [get_property $lib_cell is_inverter]) % 2}]]
-      lappend repeaters $inst
-    }
-  }
-  set nets $next
-}
-foreach inst $repeaters {
-  $inst setDoNotTouch 0
-  [[$inst getFirstOutput] getNet] setDoNotTouch 0
-}
-foreach inst $repeaters {
-  set output [[$inst getFirstOutput] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-puts "scan_stitch: scan_en had [llength $repeaters] repeaters, [llength $sinks] pins"
-
-# Buffer scan_en as a placed tree
-set loads {}
-foreach iterm $sinks {
-  if {[$iterm getNet] eq "NULL"} {
-    $iterm connect $scan_enable_net
-  }
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  lappend loads [list $x $y $iterm]
-}
-set tree_loads [llength $loads]
-set level 0
-set tree_buffers 0
-set tree_parts {}
-if {$tree_loads <= $leaf_fanout} {
-  set loads {}
-}
-while {[llength $loads] > 1} {
-  set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
-  set fanout [expr {$level == 0 ? $leaf_fanout : $trunk_fanout}]
-  set drivers {}
-  set index 0
-  foreach group [scan_cluster $loads $fanout] {
-    set name "scan_en_tree_${level}_${index}"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-    set x_sum 0
-    set y_sum 0
-    foreach load $group {
-      lassign $load x y iterm
-      $iterm disconnect
-      $iterm connect $net
-      incr x_sum $x
-      incr y_sum $y
-    }
-    set x [expr {$x_sum / [llength $group]}]
-    set y [expr {$y_sum / [llength $group]}]
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend tree_parts $buffer $net
-    lappend drivers [list $x $y [$buffer findITerm A]]
-    incr index
-    incr tree_buffers
-  }
-  set loads $drivers
-  incr level
-}
-foreach load $loads {
-  [lindex $load 2] connect $scan_enable_net
-}
-foreach part $tree_parts {
-  $part setDoNotTouch 1
-}
-if {$tree_buffers > 0} {
-  set tree_summary "$tree_loads pins through $tree_buffers new buffers in $level levels"
+# Keep the scan_en tree of the first stitch when only the chains are ordered again
+if {$scan_order eq "clock"} {
+  set tree_summary "kept from the first stitch"
 } else {
-  set tree_summary "left unbuffered, $tree_loads loads on [$scan_enable_net getName]"
+
+  # Take down the repeaters that placement hung on scan_en
+  # Timing-driven placement buffers the net its own way, with inverter pairs and small
+  # buffers that later repairs resize and rebuffer, and such a tree reached 342 ps of slew
+  # at SE pins against their 320 ps limit once routed. The stitch therefore always builds
+  # the tree below, and marks it dont_touch to keep it through later repairs.
+  set leaf_fanout 16
+  set trunk_fanout 6
+  set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
+  set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set sinks {}
+  set repeaters {}
+  set nets [list [list $scan_enable_net 0]]
+  while {[llength $nets]} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net parity
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![scan_is_repeater $inst]} {
+          if {$parity} {
+            error "scan_stitch: [$inst getName] gets scan_en inverted"
+          }
+          lappend sinks $iterm
+          continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        lappend next [list [[$inst getFirstOutput] getNet] [expr {($parity + [get_property $lib_cell is_inverter]) % 2}]]
+        lappend repeaters $inst
+      }
+    }
+    set nets $next
+  }
+  foreach inst $repeaters {
+    $inst setDoNotTouch 0
+    [[$inst getFirstOutput] getNet] setDoNotTouch 0
+  }
+  foreach inst $repeaters {
+    set output [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "scan_stitch: scan_en had [llength $repeaters] repeaters, [llength $sinks] pins"
+
+  # Buffer scan_en as a placed tree
+  set loads {}
+  foreach iterm $sinks {
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $scan_enable_net
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend loads [list $x $y $iterm]
+  }
+  set tree_loads [llength $loads]
+  set level 0
+  set tree_buffers 0
+  set tree_parts {}
+  if {$tree_loads <= $leaf_fanout} {
+    set loads {}
+  }
+  while {[llength $loads] > 1} {
+    set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+    set fanout [expr {$level == 0 ? $leaf_fanout : $trunk_fanout}]
+    set drivers {}
+    set index 0
+    foreach group [scan_cluster $loads $fanout] {
+      set name "scan_en_tree_${level}_${index}"
+      set net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      set x_sum 0
+      set y_sum 0
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set x [expr {$x_sum / [llength $group]}]
+      set y [expr {$y_sum / [llength $group]}]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend tree_parts $buffer $net
+      lappend drivers [list $x $y [$buffer findITerm A]]
+      incr index
+      incr tree_buffers
+    }
+    set loads $drivers
+    incr level
+  }
+  foreach load $loads {
+    [lindex $load 2] connect $scan_enable_net
+  }
+  foreach part $tree_parts {
+    $part setDoNotTouch 1
+  }
+  if {$tree_buffers > 0} {
+    set tree_summary "$tree_loads pins through $tree_buffers new buffers in $level levels"
+  } else {
+    set tree_summary "left unbuffered, $tree_loads loads on [$scan_enable_net getName]"
+  }
+  puts "scan_stitch: scan_en $tree_summary"
 }
-puts "scan_stitch: scan_en $tree_summary"
 
 # Write the chain report
 set report_folder [expr {[info exists ::build_dir] ? $::build_dir : "."}]

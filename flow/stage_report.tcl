@@ -55,6 +55,25 @@ if {[info exists hold_area]} {
   lappend lines [format "hold_cell_area_um2 %.1f" $hold_area]
   lappend lines [format "hold_cell_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
 }
+if {[info exists hold_cells]} {
+  lappend lines "hold_cells $hold_cells"
+}
+if {[info exists crossings_after]} {
+  lappend lines "scan_shift_paths [lindex $crossings_after 0]"
+  lappend lines "scan_driver_crossings_by_place [lindex $crossings_before 1]"
+  lappend lines "scan_gate_crossings_by_place [lindex $crossings_before 2]"
+  lappend lines "scan_driver_crossings [lindex $crossings_after 1]"
+  lappend lines "scan_gate_crossings [lindex $crossings_after 2]"
+  lappend lines "scan_chain_length_by_place_um [lindex $crossings_before 4]"
+  lappend lines "scan_chain_length_um [lindex $crossings_after 4]"
+}
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+  }
+}
+lappend lines "spare_cells $spare_count"
 set handle [open $report_dir/$stage.rpt w]
 foreach line $lines {
   puts $handle $line

@@ -68,7 +68,7 @@ def main():
         "",
         "The Liberty views are of the func mode, written without the ports' driving cells.",
         "The SPEF of every corner comes from the kit's one set of RC rules.",
-        *(["Release 1.1's SPEF is extracted as sign-off extracts, with the kit's via resistances."]
+        *(["The SPEF is extracted as sign-off extracts, with the kit's via resistances."]
           if arguments.release != "1.0" else []),
     ]
     (arguments.dir / "manifest.txt").write_text("\n".join(lines) + "\n")

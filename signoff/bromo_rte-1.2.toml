@@ -1,22 +1,21 @@
-# Bromo-RTE release 1.1 sign-off configuration: the margin ECO on release 1.0
+# Bromo-RTE release 1.2 sign-off configuration
 
 include = "signoff/bromo_rte.limits.toml"
-name = "bromo_rte-margin"
+name = "bromo_rte-1.2"
 design = "design.json"
 
 [files]
 synth = "build/bromo_rte/synth/bromo_rte.v"
-def = "build/bromo_rte_margin/final/bromo_rte.def"
-gds = "build/bromo_rte_margin/final/bromo_rte.gds"
+def = "build/bromo_rte/final/bromo_rte.def"
+gds = "build/bromo_rte/final/bromo_rte.gds"
 
-# The ECO adds hold buffers, threshold swaps and spare cells to release 1.0's layout
+# Release 1.2 is a new layout of the same netlist, a drop-in replacement for release 1.1
 [frozen]
-start = "build/bromo_rte/final/bromo_rte.def"
-keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*_flop"]
-reason = "the spare islands' scan flops are new registers, each clocked from the nearest leaf of the clock tree because a flop with a tied clock is an unclocked register to the timer; logic and clock_tree count them, and nothing else of the ECO trips the check"
+start = "build/release-1.1/build/bromo_rte_margin/final/bromo_rte.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 must fit where release 1.1 stands at the top: same outline, pins and pin order; logic is left out because the chains are ordered again by the clock tree and the spare flops join them, and the proof of equivalence with the RTL stands for it"
 
-# Both targets of the ECO, at every corner and in both modes
+# Both slack targets, at every corner and in both modes
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
@@ -48,7 +47,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered again by the clock tree once it is built"
 
 # Reserved and ignored input fields
 [[allow]]

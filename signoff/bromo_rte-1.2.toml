@@ -13,7 +13,7 @@ gds = "build/bromo_rte/final/bromo_rte.gds"
 [frozen]
 start = "build/release-1.1/build/bromo_rte_margin/final/bromo_rte.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.2 must fit where release 1.1 stands at the top: same outline, pins and pin order; logic is left out because the chains are ordered again by the clock tree and the spare flops join them, and the proof of equivalence with the RTL stands for it"
+reason = "release 1.2 must fit where release 1.1 stands at the top: same outline, pins and pin order; logic is left out because the chains are ordered again by the clock tree and the spare flops join them, so with logic kept the check found 26,813 registers whose cell or an input differs from release 1.1; the proof of equivalence with the RTL stands for it"
 
 # Both slack targets, at every corner and in both modes
 [[goal]]

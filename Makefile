@@ -21,7 +21,7 @@ MACRO_COUNT := 22
 MAX_UTILIZATION := 72
 
 .PHONY: all lint bench ci ci-parts early check-floorplan check-floorplan-routed signoff-function signoff handoff help handoff-views \
-  releases signoff-1.0 signoff-1.1 handoff-1.0 handoff-1.1
+  releases signoff-1.0 signoff-1.1 handoff-1.0 handoff-1.1 handoff-pins
 
 all: place
 
@@ -39,7 +39,7 @@ help:
 	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
 	@echo "make cts|route|eco|final   the layout flow on to the GDS and the timing at SS and FF; eco repairs what routing left"
-	@echo "make handoff           release 1.2: every hand-off view of the final layout, with its manifest"
+	@echo "make handoff           release 1.2: every hand-off view of the final layout, with its manifest, and its pins against release 1.1's"
 	@echo "make signoff           release 1.2: the own checks of the final layout, then its whole sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
 	@echo "make releases          releases 1.0 and 1.1: their layouts, rebuilt from release 1.1's commit, held to their SHA-256"
 	@echo "make signoff-1.0|signoff-1.1|handoff-1.0|handoff-1.1   sign-off or hand-off views of an earlier release, from that commit"
@@ -121,8 +121,14 @@ handoff-views: $(FLOW_HANDOFF)
 	@echo "handoff: $(FLOW_HANDOFF_DIR)"
 	@ls -l $(FLOW_HANDOFF_DIR)
 
+# Write the hand-off views, then hold the abstract's pins to release 1.1's, whose views
+# are built from its commit, so that release 1.2 drops in where release 1.1 stood
 handoff: final
 	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-pins
+
+handoff-pins: $(FLOW_HANDOFF_DIR)/bromo_rte.lef handoff-1.1
+	@python3 scripts/compare_abstract_pins.py $< $(RELEASE_DIR)/build/bromo_rte_margin/handoff/bromo_rte.lef
 
 # Take the files of release 1.1's commit, which this clone must hold
 $(RELEASE_DIR)/Makefile:

@@ -285,3 +285,105 @@ simulated.
        model the marks.
      - ``make model``
 
+
+Findings of the review of the release 1.2 layout plan
+-----------------------------------------------------
+
+Release 1.2 is a new layout of the frozen netlist. Its changed plan sections
+(Floorplan, Spare cells, Clock plan and Scan) were reviewed from the requirements and
+the plan, and the claims were checked against the place and clock tree stages of the
+first layout of the new flow (run cts-trials in the run table). No layout stage was run
+for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - With the South port fenced, the placer pulled all 317 egress registers to the
+       south edge beside the region, and the long wire fell on the hops from the slices
+       and the decoder into the egress, which no budget covers.
+     - moderate
+     - The egress is fenced by its sources too, in the north strip over the boundary
+       between the slices.
+     - ``flow/place.tcl`` region ``cpl_egress``; run layout-12-2
+   * - R34
+     - The exclusive region held only the named port registers and pin buffers, so the
+       64 output inverters and the 76 gates of the ``cpl_ready`` cone stood around its
+       edge.
+     - minor
+     - Each region also takes the logic whose every load is one of its cells.
+     - floorplan check (group members inside the region); run layout-12-2
+   * - R35
+     - The plan's size of the region was wrong, and its rule (depth from the pins'
+       span) could make it deeper than the 15 um that the floorplan check allows.
+     - minor
+     - The region is 30 rows (8.1 um) high and as wide as a third-full fill needs, at
+       least the pins' span. The plan gives the rule, not a size.
+     - floorplan check on the placed and the final layout
+   * - R36
+     - ``rst_n`` and the scan pins of chains 14 and 15 lie within the region's span, so
+       their buffers were pushed up to 7.3 um off their pins.
+     - minor
+     - The cells on any south pin within the span join the region.
+     - run layout-12-2
+   * - R37
+     - The leaf slew aim of 55 ps did not buy the planned 49 ps: at the clock tree stage
+       the tree was as slow as release 1.1's, and it routed at 375.4 ps.
+     - moderate
+     - Trials on one placement: the wide rule on every level above the leaves took the
+       routed insertion to 358.3 ps. The shares were set again from the measured tree.
+     - run cts-trials; own clock report of run layout-12-2
+   * - R38
+     - The plan described an H-tree to sixteen regions, which the flow does not build:
+       after the trunk the tree builder makes its own levels.
+     - minor
+     - The plan describes the trunk and the builder's levels as built.
+     - level table of the clock tree stage report
+   * - R39
+     - The memories no longer arrive ahead of the register mean (1.4 ps after it at SS),
+       as the plan said.
+     - minor
+     - The plan gives the measured position, and memory hold rests on repair.
+     - own clock report; hold buffer share in the cell check
+   * - R40
+     - In clock order a flop was put in the stripe of its clock driver, so chain 12 ran
+       through stripe 0, then 1, then 0 again. The floorplan check ran on the placed
+       layout only, before the order changed.
+     - moderate
+     - A flop joins the stripe where it stands, and the floorplan check also runs on
+       the final layout.
+     - ``make check-floorplan-routed`` (failed on run layout-12-1, passes on
+       layout-12-2)
+   * - R41
+     - The clock order doubled the chain wire, from about 59 mm to 120 mm, with 2,049
+       hops over 10 um, and the plan stated no cost.
+     - moderate
+     - The stage report gives the chain length in both orders, and the plan states the
+       trade against the hold buffers saved.
+     - clock tree stage report; global route overflow of each run
+   * - R42
+     - Six islands fell into the middle channels between facing macros, because 8 um of
+       clearance cannot keep a point out of a 13 um channel.
+     - minor
+     - A point between two facing macros less than 14 um away is rejected, so the
+       search takes the pockets beside the state macros.
+     - spare island report of run layout-12-2
+   * - R43
+     - The twelve grid points that fall on macro stripes were dropped, which left 13%
+       of the cells over 50 um from an island and the strip east of slice 1 with none.
+     - moderate
+     - A point with no place within 20 um searches up to 30 um. The island report
+       gives the farthest cell and the share over 50 um.
+     - spare island report of run layout-12-2
+   * - R44
+     - Each island has one flop and one XOR, so a fix that needs two state bits draws
+       on two islands about 50 um apart.
+     - minor
+     - Left as planned. The mix is the plan's, and the integration notes say so.
+     - none; listed as open

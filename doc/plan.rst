@@ -269,35 +269,53 @@ signal layers          M1 to M7
 supply layers          M1 and M2 rails, M8 over the memories, M9 mesh
 =====================  ==============================================================
 
-In the final layout the completion egress is placed at the north end of the channel
-between the slices, about 200 um from the ``cpl_`` pins, and not in the south strip.
-Every word that it merges comes from the north. The configuration decoder's response
-register (64 bits and a valid, which also carry the error reports) sits in the north
-strip, and each slice's completion port (28 bits and a valid) sits at the top of its
-stripe. Only the completion word and its valid go south, into the South port register.
-The placer therefore kept the egress beside its sources and spread the port register
-and its pin buffers along the channel, from about 10 to 170 um above the pins. The
-egress's own paths keep at least 96.8 ps of setup slack at SS, so the cost falls on the
-port. Of their 288 ps inside share the ``cpl_`` outputs keep 72.9 ps, and ``cpl_ready``
-keeps 12.5 ps, because it must reach port registers up to about 145 um from its pin
-(sign-off timing of release 1.0). This is a fault of the floorplan, which gave the
-egress a strip by its pins rather than by its sources. The next layout should hold the
-South port register, its pin buffers and ``reset_south`` in a region beside the ``cpl_``
-pins and leave the egress by its sources, so that the long wire falls on the
-register-to-register hop, which has the whole cycle.
+The completion egress stays by its sources. Every word that it merges comes from the
+north: the configuration decoder's response register (64 bits and a valid, which also
+carry the error reports) sits in the north strip, and each slice's completion port
+(28 bits and a valid) sits at the top of its stripe. The placer therefore puts the
+egress at the north end of the channel between the slices, about 200 um from the
+``cpl_`` pins. Only the completion word and its valid go south, into the South port
+register.
+
+The South port register (``u_cpl_port``), the buffers of the ``cpl_`` pins and
+``reset_south`` are held in an exclusive region along the south core edge, centred on
+the span of the ``cpl_`` pins. The region is 30 rows (8.1 um) high and as wide as a
+third-full fill needs, and at least as wide as the pins' span. It also takes the logic
+whose every load is one of its cells (the ``cpl_ready`` enables and multiplexers and the
+output inverters, since synthesis names only the registers) and the buffer of any other
+south pin within its span, so that ``rst_n`` and the scan pins keep their buffers. The
+long wire from the egress then falls on the register-to-register hop into the port
+register, which has the whole cycle, and ``cpl_ready`` and the ``cpl_`` outputs reach
+only registers beside their pins.
+
+The egress is held by its sources in a second exclusive region, 40 um wide, in the
+north strip over the boundary between the two slices, 3 um above the macros. Without
+it, the placer pulled the egress south after the port register, and the long wire fell
+on the hops into the egress from the slices and the decoder.
+
+In releases 1.0 and 1.1 the region was missing. The placer kept the port register and
+its pin buffers by the egress and spread them along the channel, from about 10 to
+170 um above the pins, and ``cpl_ready`` kept 12.5 ps (release 1.0) and 18.7 ps
+(release 1.1) of its 288 ps inside share, because it had to reach port registers up to
+about 145 um from its pin. The floorplan check holds every cell of the South port and
+of its region within 15 um of the core edge and 12 um of the pins' span, on the placed
+and on the final layout.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.1 adds spare cells so that a later logic fix can be made in metal only. They
-stand in islands on a 50 um grid over the core, which gives 30 points on the 322 by
-248 um core. Each point moves to the nearest place within 20 um that has logic around
-it (at least 60 cells in a square of 20 um), that keeps 8 um clear of every macro and
-that lies at least 30 um from the last island. The channels between facing macros are
-13 um wide, so no island falls into one, where the macros' M4 pins need the tracks, nor
-into a halo. Twelve points lie on the macro stripes, so 18 islands remain: twelve in the
-north and south strips and six in the slices' logic between macro columns, where the gap
-is wider than a channel.
+Spare cells let a later logic fix be made in metal only. The flow lays them out in
+islands right after the first global placement, before the scan chains are stitched.
+The islands stand near the points of a 50 um grid over the core, which gives 30 points
+on the 322 by 248 um core. Each point moves to the nearest place within 20 um that has
+logic around it (at least 60 cells in a square of 20 um), that keeps 8 um clear of
+every macro and 5 um clear of the two regions, that lies outside the channels between
+facing macros, where the macros' M4 pins need the tracks, and that lies at least 30 um
+from the last island. A point with no such place within 20 um looks as far as 30 um,
+which reaches the pockets beside the state macros and the strip east of the slices. The
+islands are legalized once and then fixed (FIRM), so later placement works around them.
+The island report gives each island's place, the farthest logic cell from an island
+and the share of cells more than 50 um from one.
 
 ================  =====  ==========================================================
 Cell              Count  Use
@@ -315,10 +333,14 @@ Cell              Count  Use
 ``TIELOx1``       1      holds every input of the island low
 ================  =====  ==========================================================
 
-All cells are regular-Vt, named ``spare_N_KIND`` and marked dont_touch, and their
-outputs are open. The scan flop's data, scan input and scan enable are tied low, and
-its clock joins the nearest ungated leaf of the clock tree, because a flop with a tied
-clock is an unclocked register to the timer. The flops are in no scan chain.
+All cells are regular-Vt and named ``spare_N_KIND``. The gates and the tie are marked
+dont_touch and their outputs are open. The scan flop's data input is tied low, its
+clock is on the clock net before the tree is built, so that the tree builder gives it
+a leaf like any register, and its scan enable is on ``scan_en``. The stitch therefore
+puts it on a scan chain, and the shift check needs no exception for it.
+
+In release 1.1 the spare cells came after routing, by ECO, and their flops were clocked
+from leaves picked afterwards and were on no chain.
 
 Port budgets
 ------------
@@ -346,33 +368,53 @@ Clock plan
 
 The clock enters at the southwest corner, so the farthest sinks are about 690 um of
 wire away. Every flip-flop and every macro clock pin must be reached within 380 ps at
-every corner, with skew within 60 ps counting the macro clock pins as sinks. A trunk
-runs from the pin to the die centre on M6 (horizontal) and M7 (vertical) with a
-double-width, double-spacing rule, an H-tree runs from there to sixteen regions (four
-per stripe and strip), and local trees hang below it. Clock buffers and gates are
-SLVT, because LVT clock cells miss the insertion budget.
+every corner, with skew within 60 ps counting the macro clock pins as sinks. Release
+1.2 aims at 360 ps at SS, 20 ps under the limit. A trunk of four nets runs from the pin
+towards the die centre on M6 (horizontal) and M7 (vertical) with a double-width,
+double-spacing rule. Below it the tree builder makes its own levels, from the trunk's
+end to the clock gates and leaf buffers, and every level above the leaves is routed at
+double width and spacing too. Clock buffers and gates are SLVT, because LVT clock cells
+miss the insertion budget.
 
-=======================  ==========
-Share at SS              Delay (ps)
-=======================  ==========
-trunk                    130
-H-tree                   115
-clock gate and leaf      95
-late derate of 5%        17
-margin                   23
-total                    380
-=======================  ==========
+The shares below are measured at the latest register of each release's routed tree,
+with sign-off's extraction at SS. The late derate of 5% is part of each share.
 
-The leaf share follows from the 60 ps clock-pin slew limit at TT, which allows about
-40 flip-flops on one clock gate. Each 256x128 macro has 139 input pins that need 55 ps
-of hold at every corner, and hold buffers must stay under 7% of the cell area. The
-first plan therefore scheduled the macro clock pins about 25 ps ahead of the register
-mean. This layout departs from it: the memories stay on the clock net, where the tree
-builder balances them with the registers. On one placement the early schedule gave
-51.8 ps of skew and 456 um2 of hold cells, and the balanced tree 27.4 ps and 442 um2,
-so the lead saved no hold buffers and cost most of the skew budget. The memories now
-arrive a few picoseconds ahead of the register mean. Clock gates come from ``rte_clock_gate`` on every wide register with an
-enable, with the test enable on ``scan_en``. In ``shift`` every gate is open.
+=============================  ===========  ===========  ===========
+Share at SS (ps)               First plan   Release 1.1  Release 1.2
+=============================  ===========  ===========  ===========
+trunk, pin to centre           130          126          148
+builder's levels to the gate   115          107          129
+clock gate and its subtree     95           139          87
+margin to 380 ps               40           8            16
+total                          380          380          380
+=============================  ===========  ===========  ===========
+
+Release 1.1's tree lost its time below the clock gates. A gate drives up to 256
+registers spread over 40 to 80 um, and with leaves aimed at 37.5 ps of slew the builder
+put three buffers under each gate. The latest register therefore sat 34 ps behind its
+gate and 103 ps behind three more buffers, and the builder padded the ungated branches
+with buffers to match, so that the memories sat nine buffers deep. Release 1.2 aims the
+leaves at 55 ps of slew at SS, about 42 ps at TT against the 60 ps limit on clock pins,
+so that a gate's subtree needs one level less, and routes the upper levels wide, which
+took the routed insertion from 375.4 to 358.3 ps on a trial placement (run record
+layout12). On the final layout the latest register is reached at 364.0 ps, 4 ps over
+the aim. Its gate drives the SACK write data, spread over some 50 um, and the gate's
+subtree still takes 87 ps. Copies of such gates over compact groups of registers would
+cut it, but the equivalence checker could not prove a netlist with copies, so the flow
+makes none.
+
+The leaf share follows from that slew limit, which allows about 40 flip-flops on one
+clock gate at TT. Each 256x128 macro has 139 input pins that need 55 ps of hold at
+every corner, and hold buffers must stay under 7% of the cell area. The first plan
+therefore scheduled the macro clock pins about 25 ps ahead of the register mean. This
+layout departs from it: the memories stay on the clock net, where the tree builder
+balances them with the registers. On one placement the early schedule gave 51.8 ps of
+skew and 456 um2 of hold cells, and the balanced tree 27.4 ps and 442 um2, so clocking
+the memories early saved no hold buffers and cost most of the skew budget. The
+memories now arrive within a few picoseconds of the register mean, on either side of
+it, and memory hold rests on hold repair within the 7% limit. Clock gates come
+from ``rte_clock_gate`` on every wide register with an enable, with the test enable on
+``scan_en``. In ``shift`` every gate is open.
 
 Power plan
 ----------
@@ -415,6 +457,18 @@ chains invert and every reset is synchronous. The scan ports stand in the RTL wi
 outputs tied low, so the RTL, the netlist and the LEF have the same ports. In ``shift``
 (200 MHz, ``scan_en`` high) every clock gate is open. Functional state is lost after a
 shift, so a reset must come before functional traffic.
+
+Once the clock tree is built, the chains are ordered again by the tree. Each flop takes
+the place of the cell that drives its clock pin (a leaf buffer or a clock gate), so the
+flops of one leaf follow each other on a chain, and the chains are cut from that order
+as before: balanced to one flop, west to east onto the same pins, each entering a
+stripe once, since a flop keeps the stripe where it stands. A shift path between two
+leaves, and above all between two gated branches, sees the skew between them and needs
+hold buffers. On one placement, the shift paths that change clock driver fell from
+14,890 to 1,161 of 26,912, and the hold cells after routing from 14,118 (4.90% of the
+cell area) to 6,466 (2.41%). The chains cost twice the wire, 119 mm against 57 mm from
+flop to flop, which routing took with no overflow. The spare flops are on the chains
+like any other register.
 
 Verification
 ------------

@@ -575,3 +575,75 @@ folder.
      - 65.9%
      - 22,755
      - ci: .ci/run with an empty HOME passed in 19 min 31 s; both final DEFs identical to eco-6's and margin-9's
+   * - layout-12-1
+     - frozen (aa57367 and after), flow of release 1.2 before its review
+     - final, with the ECO stage
+     - 142,614
+     - +14.4
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 65.1%
+     - 22,082
+     - layout12: insertion 323.5 to 375.4 ps; chain 12 entered a stripe twice
+   * - cts-trials
+     - frozen, layout-12-1's placement
+     - route, seven clock tree settings at four threads
+     - 
+     - -0.4 to +13.3
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - layout12: routed insertion 386.7 ps (release 1.1's settings) to 353.7 ps
+   * - releases-1
+     - c98fe8e, by make releases at e7df4df
+     - releases 1.0 and 1.1 rebuilt from release 1.1's commit
+     - 149,601 and 150,924
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - layout12: final DEFs 4c62932b and f58e7108, bit for bit
+   * - layout-12-2
+     - frozen, flow of commit e7df4df
+     - final, with the ECO stage
+     - 142,952
+     - +13.4
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 65.0%
+     - 21,997
+     - layout12: insertion 331.6 to 364.0 ps, skew 32.4 ps; hold buffers 2.70%
+   * - scan-order
+     - frozen, layout-12-2's placement without the new chain order
+     - route
+     - 
+     - -34.8
+     - 
+     - +4.2 (FF)
+     - 0
+     - 
+     - 
+     - 
+     - layout12: 14,118 hold cells (4.90%) against 6,466 (2.41%) with it
+   * - frozen-try
+     - f1ecb71's configuration with logic kept, on layout-12-2
+     - sign-off, frozen only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layout12: 26,813 registers differ from release 1.1, so logic is left out

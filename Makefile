@@ -130,15 +130,18 @@ handoff: final
 handoff-pins: $(FLOW_HANDOFF_DIR)/bromo_rte.lef handoff-1.1
 	@python3 scripts/compare_abstract_pins.py $< $(RELEASE_DIR)/build/bromo_rte_margin/handoff/bromo_rte.lef
 
-# Take the files of release 1.1's commit, which this clone must hold
-$(RELEASE_DIR)/Makefile:
+# Check out release 1.1's commit, which this clone must hold, in a folder of its own
+$(RELEASE_DIR)/.git:
 	@git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "releases: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
-	@mkdir -p $(@D)
-	@git archive $(RELEASE_COMMIT) | tar -x -C $(@D)
-	@echo "releases: files of commit $(RELEASE_COMMIT) in $(@D)"
+	@rm -rf $(RELEASE_DIR)/.checkout
+	@git clone -q --no-checkout . $(RELEASE_DIR)/.checkout
+	@mv $(RELEASE_DIR)/.checkout/.git $@
+	@rm -rf $(RELEASE_DIR)/.checkout
+	@git -C $(RELEASE_DIR) checkout -q -f $(RELEASE_COMMIT)
+	@echo "releases: commit $(RELEASE_COMMIT) checked out in $(RELEASE_DIR)"
 
 # Rebuild the layouts of releases 1.0 and 1.1 and hold each final DEF to its SHA-256
-releases: $(RELEASE_DIR)/Makefile
+releases: $(RELEASE_DIR)/.git
 	@$(RELEASE_MAKE) eco-margin
 	@status=0; \
 	for entry in 1.0:$(RELEASE_1_0_DEF):$(RELEASE_1_0_SHA256) 1.1:$(RELEASE_1_1_DEF):$(RELEASE_1_1_SHA256); do \

@@ -97,7 +97,7 @@ $(FLOW_HANDOFF_DIR)/manifest.txt: $(FLOW_HANDOFF_VIEWS) scripts/handoff_manifest
   $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_HANDOFF_CHECKS)/sdc_$(mode).log) $(FLOW_HANDOFF_CHECKS)/views.log \
   $(foreach corner,$(FLOW_HANDOFF_CORNERS),$(FLOW_HANDOFF_CHECKS)/timing_$(corner).log)
 	@python3 scripts/handoff_manifest.py --dir $(FLOW_HANDOFF_DIR) --release $(FLOW_RELEASE) \
-	  --run $(notdir $(abspath $(FLOW_BUILD)))
+	  --run $(or $(HANDOFF_RUN),$(notdir $(abspath $(FLOW_BUILD))))
 
 # Time each corner's view under a top of its own and the routed layout flat, both with
 # the hand-off constraints' port budgets counted from the clock port, and table the

@@ -145,3 +145,30 @@ Checks that failed once
   ``scan: 18 flip-flops are on no chain`` and ``SCAN FAIL``.
 - The abstract pin comparison on a copy of release 1.1's abstract with one rectangle of
   ``ack_valid`` moved by 0.1 um: ``FAIL 1 differences``.
+
+Flow timing against sign-off
+----------------------------
+
+Sign-off's ``--only slack,electrical`` on layout-12-2's final DEF (run peek-12) read
+setup +13.96 ps at SS and hold +13.74 ps at FF, the worst of both modes and all
+corners; its SS parasitics equal the flow's final SPEF after the header. The flow's
+worst paths, from the layout tool's timer on that SPEF with one corner loaded, are
++13.4 ps and +14.0 ps. Each path that either side reads as worst was timed on the other
+side. For sign-off's side of the flow's worst setup paths, which sign-off's report does
+not list, OpenSTA read the same DEF, SPEF and constraints, and gave sign-off's printed
+figures to 0.05 ps on the paths that it does list.
+
+=============================================================  ========  ========  ======
+Path (endpoint)                                                Flow      Sign-off  Gap
+=============================================================  ========  ========  ======
+setup, ``u_ack_port.out_data[208]`` (sign-off's worst)         +14.15    +13.96    0.19
+setup, ``u_ack_port.spare_data[124]``                          +14.26    +14.00    0.26
+setup, ``g_slice[0]...mid_union_start[6]`` (flow's worst)      +13.41    +14.19    0.78
+setup, ``g_slice[1]...mid_union_end[7]``                      +13.68    +14.15    0.47
+hold, ``g_slice[1].u_slice.u_rec6.u_macro/ce_in`` (sign-off)   +14.21    +13.74    0.47
+hold, ``g_slice[1]...payload_high[54]/SI`` (flow's worst)      +14.04    +14.05    0.01
+hold, ``g_slice[1]...m2_sack[224]/SI``                         +14.05    +14.05    0.00
+=============================================================  ========  ========  ======
+
+Every gap is under 1 ps, against 6 to 7 ps when the flow read the layout tool's own
+extraction (release 1.1's margin ECO record).

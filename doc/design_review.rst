@@ -371,9 +371,13 @@ for the review.
      - Six islands fell into the middle channels between facing macros, because 8 um of
        clearance cannot keep a point out of a 13 um channel.
      - minor
-     - A point between two facing macros less than 14 um away is rejected, so the
-       search takes the pockets beside the state macros.
-     - spare island report of run layout-12-2
+     - A point with macros less than 14 um away on both sides at its height is
+       rejected. This does not cover the middle channels beside the state macros'
+       pockets, where only one side has a macro at the island's height, so six
+       islands (spare_4 to 6 and spare_16 to 18) still stand there in release 1.2.
+       Open for the next layout: reject any point between two macro columns less than
+       14 um apart.
+     - spare island report of run layout-12-2; open
    * - R43
      - The twelve grid points that fall on macro stripes were dropped, which left 13%
        of the cells over 50 um from an island and the strip east of slice 1 with none.

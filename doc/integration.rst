@@ -7,11 +7,15 @@ SS 0.63 V 100 C. It is built with two slices and serves connections 0 to 511. Th
 behaviour is specified in the Bromo-RTE interface page, and the block's construction in
 the Bromo-RTE plan.
 
-These notes describe release 1.1 (commit c98fe8e, signed off by run full-5 and passed
-under the release bars by run release-3), which is release 1.0's layout with hold buffers, six
-threshold swaps and spare cells added by an ECO. Its ports, pins, outline and the place
-of every cell of release 1.0 are unchanged, and its clock tree differs only by the 18
-spare flops on its leaves, so a floorplan made for release 1.0 takes release 1.1.
+These notes describe release 1.2, the layout of commit f1ecb71, signed off by run
+full-6. It is a new layout of the same synthesized netlist as releases 1.0 and 1.1,
+with the same outline, pins and pin order (sign-off's frozen check against release
+1.1's final DEF) and the same abstract pins (compared pin by pin with release 1.1's
+LEF), so it drops in where release 1.1 stood. What changed inside is the placement of
+the South port and the completion egress, the clock tree, the order of the scan
+chains and the spare cells, and the block now keeps 10 ps of setup and hold from its
+own flow. Release 1.1 (commit c98fe8e, runs full-5 and release-3) and release 1.0
+(commit 4044275) stay available, and ``make releases`` rebuilds both bit for bit.
 
 Neighbours
 ----------
@@ -102,25 +106,26 @@ assume 20 ps of setup and 10 ps of hold uncertainty.
 The block contains its own tree from the pin to every flip-flop and memory clock pin.
 At the top you treat ``clk`` as one sink whose insertion is the block's mean register
 arrival, and you balance the spine so that the registers next to each port see their
-clock at that time. The figures below are from release 1.1's final layout margin-9 and
-its whole sign-off (run full-5).
+clock at that time. The figures below are from release 1.2's final layout layout-12-2
+and its whole sign-off (run full-6).
 
-================================================  ===================  ===================  =========
+================================================  ===================  ===================  ===========
 Figure                                            SS                   FF                   Run
-================================================  ===================  ===================  =========
-insertion from the pin to every sink              327.5 to 372.6 ps    219.8 to 258.0 ps    margin-9
-skew with the memory clock pins as sinks          45.1 ps              38.2 ps              margin-9
-mean register arrival (budget reference)          324.9 ps             220.4 ps             full-5
-largest gap of a port register from that mean     17.2 ps              10.3 ps              full-5
-================================================  ===================  ===================  =========
+================================================  ===================  ===================  ===========
+insertion from the pin to every sink              331.6 to 364.0 ps    220.6 to 252.1 ps    layout-12-2
+skew with the memory clock pins as sinks          32.4 ps              31.5 ps             layout-12-2
+mean register arrival (budget reference)          323.2 ps             217.7 ps             full-6
+largest gap of a port register from that mean     12.9 ps              8.3 ps               full-6
+================================================  ===================  ===================  ===========
 
 The insertion and skew come from the project's clock report, which reads the late
-arrival at every flip-flop and memory clock pin, here on sign-off's extraction. Release
-1.0's report read the router's own extraction and gave 4 to 7 ps less for the same
-tree. The mean register arrival is
-sign-off's. It is taken midway between the early and the late arrival, over the
-flip-flops alone. The limits are 380 ps of insertion at every corner and 60 ps of
-skew, and the plan keeps every port register within 30 ps of the mean.
+arrival at every flip-flop and memory clock pin, here on sign-off's extraction. The
+mean register arrival is sign-off's. It is taken midway between the early and the late
+arrival, over the flip-flops alone. The limits are 380 ps of insertion at every corner
+and 60 ps of skew, so release 1.2 leaves 16 ps of insertion headroom at SS, against
+7.4 ps in release 1.1, and the plan keeps every port register within 30 ps of the
+mean. Release 1.2's mean arrival is 1.7 ps earlier at SS and 2.7 ps earlier at FF than
+release 1.1's, so a spine balanced for release 1.1 needs no change beyond that.
 
 Every input enters a port register and every output leaves one. The budgets below are
 the delay outside the block, counted from the mean register arrival. The share inside
@@ -172,13 +177,13 @@ The abstract gives each strap as a port shape of its pin.
 =============================================  =================  ======
 Figure                                         Value              Run
 =============================================  =================  ======
-power on the workload at 678 ps, TT            242.3 mW           full-5
-memories' share of that power                  196.6 mW           full-5
-static IR drop in the block, VDD               1.11%              full-5
-static IR drop in the block, VSS               0.97%              full-5
+power on the workload at 678 ps, TT            241.2 mW           full-6
+memories' share of that power                  196.5 mW           full-6
+static IR drop in the block, VDD               1.10%              full-6
+static IR drop in the block, VSS               0.97%              full-6
 =============================================  =================  ======
 
-The figures are of release 1.1's final layout. The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
+The figures are of release 1.2's final layout. The sign-off configuration adds 5 mW for each 256x128 macro and 3 mW for each 256x64
 macro to what the memories' Liberty states, 106 mW for the 22 macros, so the power and
 the drop are estimates. The drop was computed with ideal supplies at every M9 strap,
 against the specification's limit of 3% per rail at TT. Drops at the two levels add, so
@@ -188,15 +193,19 @@ VDD and 2.0% on VSS.
 Timing margin
 -------------
 
-Release 1.1 keeps its own margin. Sign-off's timing of its final layout (run full-5)
-leaves +18.1 ps of setup slack at SS, on the compare of a slice's search, and +13.8 ps
-of hold slack at FF, on a West ACK input into its port register, with every scan shift
-path at +14.0 ps or more. Both modes and all three corners are at least 10 ps. On this
-kit flat timing at the top has read a block's internal hold 4 to 6 ps worse than the
-block alone, so a flat chip run can show the block's worst internal hold paths at about
-+8 to +10 ps, and no repair inside the block should be needed. Keep at least 6 ps of
-hold margin at the top on every path through the block's ports, and time the block by
-its netlist and SPEF or by its Liberty view, which agree within 1.2 ps.
+Release 1.2 keeps its own margin, from its own flow. Sign-off's timing of its final
+layout (run full-6) leaves +13.96 ps of setup slack at SS, on a West ACK input into its
+port register, and +13.74 ps of hold slack at FF, on a slice's memory enable, with the
+scan shift paths at +14.0 ps or more. Both modes and all three corners are at least
+10 ps. On this kit flat timing at the top has read a block's internal hold 4 to 6 ps
+worse than the block alone, so a flat chip run can show the block's worst internal
+hold paths at about +8 to +10 ps, and no repair inside the block should be needed.
+Keep at least 6 ps of hold margin at the top on every path through the block's ports,
+and time the block by its netlist and SPEF or by its Liberty view, which agree within
+1.4 ps (run handoff-4).
+
+Release 1.1 kept +18.1 ps of setup and +13.8 ps of hold (run full-5), by a margin ECO
+on release 1.0's layout.
 
 Release 1.0 kept only +4.7 ps of setup and +4.2 ps of hold. If you still integrate
 release 1.0, a flat chip run can show its shift paths at about -2 to 0 ps of hold, and
@@ -211,10 +220,12 @@ corners in one session the fast view takes the slow corner's clock to output.
 Spare cells
 -----------
 
-Release 1.1 carries 18 islands of spare cells, so that a logic fix inside the block can
-be made by a metal-only change. Each island is about 3 um across and holds the cells
-below, all regular-Vt and marked dont_touch, with every input on the island's own low
-tie (``spare_N_tie``, net ``spare_N_low``) and every output open.
+Release 1.2 carries 25 islands of spare cells, so that a logic fix inside the block can
+be made by a metal-only change. They were laid out by the placement flow, not added
+after routing as in release 1.1. Each island is about 3 um across and holds the cells
+below, all regular-Vt, with every gate input on the island's own low tie
+(``spare_N_tie``, net ``spare_N_low``) and every gate output open. The gates and the tie
+are marked dont_touch.
 
 ================  =====  ===========================================================
 Cell              Count  Instance names
@@ -231,27 +242,34 @@ Cell              Count  Instance names
 ``TIELOx1``       1      ``spare_N_tie``
 ================  =====  ===========================================================
 
-The spare flop's clock is on the nearest ungated leaf of the block's clock tree, so it
-is clocked and timed like any register, and its D, SI and SE are tied low. It is on no
-scan chain. To use a cell, you take its inputs off the tie and wire its inputs and its
-output in metal. A flop used that way also needs a place in a scan chain, or the
-chain check of the fix will count it unchained.
+The spare flop is clocked by a leaf of the block's tree like any register, its D is
+tied low, its SE is on ``scan_en``, and it stands on a scan chain between two
+functional flops. To use a cell, you take its inputs off the tie and wire its inputs
+and its output in metal. A spare flop that you use keeps its place on its chain, so
+only its D and Q loads change. Each island has one flop and one XOR, so a fix that
+needs two state bits draws on two islands about 50 um apart.
 
 ======  ==============  ======  ==============  ======  ==============
 Island  Centre (um)     Island  Centre (um)     Island  Centre (um)
 ======  ==============  ======  ==============  ======  ==============
-0       26.9, 19.4      6       77.1, 227.0     12      227.1, 77.4
-1       27.1, 227.2     7       126.3, 19.0     13      227.0, 143.4
-2       76.9, 18.8      8       127.3, 227.1    14      226.9, 177.3
-3       87.4, 77.3      9       177.0, 19.1     15      227.0, 227.1
-4       87.4, 143.1     10      177.1, 227.2    16      277.4, 19.2
-5       87.4, 177.0     11      227.5, 27.0     17      277.1, 227.3
+0       27.2, 19.2      9       97.2, 57.2      18      227.2, 177.2
+1       27.2, 205.2     10      127.2, 205.2    19      227.2, 227.2
+2       19.2, 227.2     11      119.2, 227.2    20      277.2, 19.2
+3       77.2, 19.2      12      177.2, 19.2     21      301.2, 77.2
+4       87.2, 77.2      13      179.2, 205.2    22      301.2, 127.2
+5       87.2, 143.2     14      171.2, 227.2    23      301.2, 177.2
+6       87.2, 177.2     15      227.2, 27.2     24      277.2, 227.2
+7       77.2, 227.2     16      227.2, 77.2
+8       127.2, 19.2     17      227.2, 143.2
 ======  ==============  ======  ==============  ======  ==============
 
-The centres are from the die's lower left corner. Twelve islands lie in the north and
-south strips and six in the slices' logic between macro columns. None is within 8 um of
-a macro, so the channels between facing macros, where the macros' pins need the
-tracks, hold none.
+The centres are from the die's lower left corner, as the flow laid them out before
+legalization. No logic cell is more than 115.5 um from an island, and 6.4% of the cells
+are more than 50 um from one. Six islands (4 to 6 in slice 0's middle channel near
+x = 87 um, and 16 to 18 in slice 1's near x = 227 um) stand in the channels beside the
+state macros' pockets, facing the SACK macros' pin edges about 10 um away. They were
+routed around with no violation, but a fix that uses them should leave the macros'
+pins their tracks.
 
 Memories
 --------
@@ -273,10 +291,11 @@ inside them. The chip's memory layouts must be merged under those names.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from a clean checkout into
-``build/bromo_rte_margin/handoff``, running release 1.0's layout flow and the margin ECO
-first where they have not run. ``make handoff-1.0`` builds release 1.0's views into
-``build/bromo_rte/handoff``. None of the views is committed.
+``make handoff`` builds every view of release 1.2 from a clean checkout into
+``build/bromo_rte/handoff``, running the layout flow first where it has not run, then
+builds release 1.1's views from its commit and compares the two abstracts pin by pin.
+``make handoff-1.1`` and ``make handoff-1.0`` build the views of the earlier releases
+in ``build/release-1.1``. None of the views is committed.
 
 ============  =========================  ================================================
 View          File                       Contents and use
@@ -312,17 +331,18 @@ manifest      ``manifest.txt``           every view with its corner or mode and 
 ============  =========================  ================================================
 
 The kit has one set of RC rules, so the extraction has one RC corner, and the three
-SPEF files differ only by the corner in whose session they were written. Release 1.1's
-SPEF is extracted as sign-off extracts, with the kit's via resistances, so flat timing
-with it reads what sign-off reads. Release 1.0's SPEF came from the layout tool's own
-extraction, which reads the worst paths 6 to 7 ps better. The Liberty
+SPEF files differ only by the corner in whose session they were written. The SPEF of
+releases 1.2 and 1.1 is extracted as sign-off extracts, with the kit's via resistances,
+so flat timing with it reads what sign-off reads. Release 1.0's SPEF came from the
+layout tool's own extraction, which reads the worst paths 6 to 7 ps better. The Liberty
 views therefore differ only in the cells' timing. Before it writes the manifest,
 ``make handoff`` loads each SDC file in a fresh session with only the kit, the
 memories' views and the netlist, and fails on any message that reading it gives. It
 also loads the abstract with the three timing views and fails unless their pins match.
 Then it reads each Liberty view back into timing under a top that holds one instance
 of the block, and times the routed netlist flat with that corner's SPEF, both with the
-block's functional constraints. For release 1.1 (run handoff-3) every interface's worst
-setup through the view lies within 0.5 ps of flat timing and its worst hold within
-1.2 ps, the view reading up to 1.2 ps more hold on the West inputs. The tables are in
-the run record of release 1.1's hand-off views.
+block's functional constraints. For release 1.2 (run handoff-4) every interface's worst
+setup through the view lies within 1.4 ps of flat timing and its worst hold within
+0.8 ps, the view reading up to 1.4 ps less setup on the West ACK inputs at SS. The
+tables are in the run record of release 1.2's hand-off views. The abstract's 1,331
+pins, supplies included, equal release 1.1's, shape for shape.

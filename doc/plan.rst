@@ -309,9 +309,12 @@ islands right after the first global placement, before the scan chains are stitc
 The islands stand near the points of a 50 um grid over the core, which gives 30 points
 on the 322 by 248 um core. Each point moves to the nearest place within 20 um that has
 logic around it (at least 60 cells in a square of 20 um), that keeps 8 um clear of
-every macro and 5 um clear of the two regions, that lies outside the channels between
-facing macros, where the macros' M4 pins need the tracks, and that lies at least 30 um
-from the last island. A point with no such place within 20 um looks as far as 30 um,
+every macro and 5 um clear of the two regions, that does not have macros less than
+14 um away on both sides at its height, and that lies at least 30 um from the last
+island. The channels between facing macros, where the macros' M4 pins need the tracks,
+are meant to hold none, but in the middle channel of each slice, beside the pockets of
+the state macro, only one side has a macro at the island's height, and six islands
+stand there in release 1.2. A point with no such place within 20 um looks as far as 30 um,
 which reaches the pockets beside the state macros and the strip east of the slices. The
 islands are legalized once and then fixed (FIRM), so later placement works around them.
 The island report gives each island's place, the farthest logic cell from an island

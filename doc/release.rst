@@ -9,6 +9,76 @@ command's completion once the peer has acknowledged the data digest of its last 
 The block is the flat ASAP7 block ``bromo_rte`` at 1.475 GHz (678 ps) at SS 0.63 V
 100 C, built with two slices for 512 connections and 22 SRAM macros.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the frozen netlist, on release 1.1's outline, pins and
+pin order, so that it drops in where release 1.1 stood. Release 1.1 had reached its
+margins by an ECO on top of release 1.0's layout, and its records showed five faults
+that only a new layout could fix at their cause:
+
+- The South port register and its pin buffers were spread up the channel between the
+  slices, up to about 170 um from the ``cpl_`` pins. They now stand in a region beside
+  the pins, and the completion egress in a region by its sources in the north strip.
+- Clock insertion at SS was 372.6 ps, 7.4 ps under the limit. The tree now aims its
+  leaves at 55 ps of slew and routes every level above them wide, which gave 364.0 ps
+  (4.0 ps over the 360 ps aim, record layout12) with 32.4 ps of skew.
+- The spare cells came after routing, and their flops were on no scan chain. Spare
+  islands are now laid out after the first global placement, 25 of them, with their
+  flops clocked by the tree like any register and stitched into the chains.
+- The hold margin came from 1,071 buffers added by ECO, because the worst hold paths
+  were scan shift paths between gated branches of the clock. The chains are now
+  ordered by the clock tree once it is built, which cut the shift paths that change
+  clock driver from 14,890 to 1,161 and the hold buffers to 2.70% of the cell area,
+  against 4.49% in release 1.1.
+- The flow timed its routed stages on the layout tool's own extraction, which read the
+  worst paths 6 to 7 ps better than sign-off. Every routed stage now reads OpenROAD's
+  extraction, which is sign-off's, and the flow's worst paths agree with sign-off's
+  within 0.8 ps. The ECO stage of the flow aims at 14 ps of setup and hold and fails
+  under 10 ps, so no separate margin ECO is needed.
+
+``make signoff`` with ``--record`` on a clean checkout of commit f1ecb71 with an empty
+build folder (run full-6) built the layout from synthesis, rebuilt releases 1.0 and
+1.1 bit for bit from their commit, ran the project's own checks and ran the whole
+sign-off of ``signoff/bromo_rte-1.2.toml``, which includes the locked limits, keeps
+pins, pin order and outline against release 1.1's final DEF and sets goals of 10 ps of
+setup and hold. It ended in SIGNOFF PASS with 29 checks in both modes: setup
++13.96 ps at SS and hold +13.74 ps at FF, the worst of both modes and all corners.
+The frozen check does not keep the logic, because every register whose scan input now
+comes from another flop counts as changed (26,813 of them in a trial), and the proof
+of equivalence with the RTL stands for it. The release bars have not been run on
+release 1.2.
+
+==========================================  ===================  ===================
+Figure                                      Release 1.1          Release 1.2
+==========================================  ===================  ===================
+setup slack at SS (sign-off)                +18.1 ps             +13.96 ps
+hold slack at FF (sign-off)                 +13.8 ps             +13.74 ps
+placed and routed cells, spares included    150,924              142,952
+cell area                                   22,755 um2           21,997 um2
+hold buffers, share of cell area            4.49%                2.70%
+clock insertion at SS (own clock report)    327.5 to 372.6 ps    331.6 to 364.0 ps
+clock skew with the memories at SS          45.1 ps              32.4 ps
+``cpl_ready`` setup slack at SS             +18.7 ps             +14.3 ps
+``cpl_`` outputs setup slack at SS          +72.3 ps             +91.5 ps
+power on the workload, TT (estimate)        242.3 mW             241.2 mW
+static IR drop, VDD and VSS (estimate)      1.11% and 0.97%      1.10% and 0.97%
+spare islands                               18, off the chains   25, on the chains
+router violations                           0                    0
+==========================================  ===================  ===================
+
+What was not run or is estimated: the release bars; the memories' insides and their
+typical-only timing; DRC beyond the sampled windows; LVS beyond tracing; crossings in
+the ``shift`` mode. Release 1.2's hand-off views are built by ``make handoff`` into
+``build/bromo_rte/handoff`` (run handoff-4), each Liberty view read back against flat
+timing, and the abstract's pins equal release 1.1's.
+
+Known limits of release 1.2: the insertion misses the 360 ps aim by 4 ps; ``cpl_ready``
+keeps 4.4 ps less setup slack than in release 1.1, bounded by a hold buffer, its
+enable logic and the port registers' early clock rather than by wire; six spare
+islands stand in the middle channels beside the state macros' pockets; and the chains
+take twice the wire of chains ordered by place.
+
 Release 1.1
 -----------
 

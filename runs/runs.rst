@@ -647,3 +647,51 @@ folder.
      - 
      - 
      - layout12: 26,813 registers differ from release 1.1, so logic is left out
+   * - peek-12
+     - frozen, layout-12-2 at commit f1ecb71's configuration
+     - sign-off, slack and electrical only
+     - 142,952
+     - +13.96
+     - 0
+     - +13.74 (FF)
+     - 
+     - 
+     - 
+     - 
+     - layout12: the flow's worst paths within 0.78 ps of sign-off's
+   * - ci-11
+     - f1ecb71 (clean clone, empty HOME)
+     - make ci
+     - 142,952
+     - +13.4
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 65.0%
+     - 21,997
+     - signoff12: .ci/run passed in 30 min 11 s beside full-6's layout, routed in 7 min 39 s; final DEF 3edc24f5
+   * - full-6
+     - f1ecb71 (clean clone, empty build folder)
+     - make signoff, with --record
+     - 142,952
+     - +13.96
+     - 0
+     - +13.74 (FF)
+     - 0
+     - 0
+     - 65.0%
+     - 21,997
+     - signoff12; SIGNOFF PASS, 29 checks, goals of 10 ps met, 17 figures recorded
+   * - handoff-4
+     - 55c62a5, layout-12-2
+     - make handoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff12: 16 views, read back within 1.4 ps, abstract pins equal release 1.1's

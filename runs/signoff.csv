@@ -16,6 +16,23 @@ bromo_rte,setup_slack_ns,0.004677
 bromo_rte,synth_cells,118514
 bromo_rte,timed_endpoints,114804
 bromo_rte,wire_length_um,1.54337e+06
+bromo_rte-1.2,bench_ack_per_cycle,1
+bromo_rte-1.2,bench_ack_to_resend_cycles,14
+bromo_rte-1.2,bench_holes_per_cycle,1
+bromo_rte-1.2,bench_resend_bytes_per_cycle,32
+bromo_rte-1.2,bench_slice_ack_per_cycle,0.506
+bromo_rte-1.2,cell_area_um2,21996.8
+bromo_rte-1.2,core_area_um2,79865
+bromo_rte-1.2,die_area_um2,82346.4
+bromo_rte-1.2,excepted_endpoints,0
+bromo_rte-1.2,exceptions,2
+bromo_rte-1.2,hold_slack_ns,0.013743
+bromo_rte-1.2,period_ns,0.678
+bromo_rte-1.2,power_mw,241.249
+bromo_rte-1.2,setup_slack_ns,0.013961
+bromo_rte-1.2,synth_cells,118514
+bromo_rte-1.2,timed_endpoints,114854
+bromo_rte-1.2,wire_length_um,1.55434e+06
 bromo_rte-margin,bench_ack_per_cycle,1
 bromo_rte-margin,bench_ack_to_resend_cycles,14
 bromo_rte-margin,bench_holes_per_cycle,1

@@ -25,8 +25,8 @@ abstracts. Every check passed.
 The first try of the same command stopped in release 1.1's part: its manifest script
 asks git for the commit, and ``make releases`` had exported release 1.1's files without
 a repository. ``make releases`` now checks the commit out with a clone, and the second
-try passed. The manifest of release 1.2 is written again once the documents are
-committed, so that it names a commit without local changes.
+try passed. The manifest of release 1.2 was written again after the documents were
+committed, and names commit b1fe124 with no local changes; the views did not change.
 
 Timing views read back
 ----------------------

@@ -266,8 +266,11 @@ Target                 What it does
 ``make handoff-1.0``   the hand-off views and their manifest
 =====================  ==============================================================
 
-Since release 1.1, ``make signoff`` and ``make handoff`` serve release 1.1, and the two
-targets above keep release 1.0's. ``make signoff-1.0`` runs the sign-off command as
+Since release 1.2, ``make signoff`` and ``make handoff`` serve release 1.2. From any
+later commit, ``make signoff-1.0`` and ``make handoff-1.0`` run the two targets above in
+a checkout of commit c98fe8e (``build/release-1.1``), whose flow rebuilds release 1.0's
+layout bit for bit, and ``make releases`` checks the final DEF's SHA-256. In that
+checkout ``make signoff-1.0`` runs the sign-off command as
 
 .. code-block:: text
 

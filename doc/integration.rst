@@ -8,7 +8,7 @@ behaviour is specified in the Bromo-RTE interface page, and the block's construc
 the Bromo-RTE plan.
 
 These notes describe release 1.2, the layout of commit f1ecb71, signed off by run
-full-6. It is a new layout of the same synthesized netlist as releases 1.0 and 1.1,
+full-6 and under the release bars by run release-4. It is a new layout of the same synthesized netlist as releases 1.0 and 1.1,
 with the same outline, pins and pin order (sign-off's frozen check against release
 1.1's final DEF) and the same abstract pins (compared pin by pin with release 1.1's
 LEF), so it drops in where release 1.1 stood. What changed inside is the placement of

@@ -46,8 +46,10 @@ setup and hold. It ended in SIGNOFF PASS with 29 checks in both modes: setup
 +13.96 ps at SS and hold +13.74 ps at FF, the worst of both modes and all corners.
 The frozen check does not keep the logic, because every register whose scan input now
 comes from another flop counts as changed (26,813 of them in a trial), and the proof
-of equivalence with the RTL stands for it. The release bars have not been run on
-release 1.2.
+of equivalence with the RTL stands for it. ``signoff run signoff/bromo_rte-1.2.toml
+--release`` in the same clone, pulled to commit 32eb5a9 (run release-4), then ended
+in SIGNOFF PASS under the release bars, with 30 checks passed in both modes, the
+record check matching full-6's 17 figures and every input hash equal to full-6's.
 
 ==========================================  ===================  ===================
 Figure                                      Release 1.1          Release 1.2
@@ -67,7 +69,7 @@ spare islands                               18, off the chains   25, on the chai
 router violations                           0                    0
 ==========================================  ===================  ===================
 
-What was not run or is estimated: the release bars; the memories' insides and their
+What was not run or is estimated: the memories' insides and their
 typical-only timing; DRC beyond the sampled windows; LVS beyond tracing; crossings in
 the ``shift`` mode. Release 1.2's hand-off views are built by ``make handoff`` into
 ``build/bromo_rte/handoff`` (run handoff-4), each Liberty view read back against flat

@@ -695,3 +695,15 @@ folder.
      - 
      - 
      - handoff12: 16 views, read back within 1.4 ps, abstract pins equal release 1.1's
+   * - release-4
+     - 32eb5a9 (clean clone of full-6), layout-12-2
+     - release run of release 1.2
+     - 142,952
+     - +13.96
+     - 0
+     - +13.74 (FF)
+     - 0
+     - 0
+     - 65.0%
+     - 21,997
+     - release4; SIGNOFF PASS under the release bars, 30 checks, record matched full-6

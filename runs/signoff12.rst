@@ -24,7 +24,8 @@ modes (``func`` and ``shift``). The sign-off took 2 hours 2 minutes.
 
 Antenna, rebuilt, levels and faults had nothing to judge, and record wrote the 17 main
 figures under ``bromo_rte-1.2`` into ``runs/signoff.csv``, beside the rows of releases
-1.0 and 1.1. ``signoff/pending`` was empty. The release bars were not run.
+1.0 and 1.1. ``signoff/pending`` was empty. The release bars were run afterwards in the
+same clone as run release-4 (record release4), and passed.
 
 Own checks
 ----------

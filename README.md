@@ -39,10 +39,13 @@ commit bit for bit, ran the project's own checks, and ran the whole sign-off of
 `signoff/bromo_rte-1.2.toml` with SIGNOFF PASS in both modes: 29 checks passed,
 antenna, rebuilt, levels and faults had nothing to judge, record wrote its 17 figures into `runs/signoff.csv`, both goals of 10 ps were met, the frozen check kept pins,
 pin order and outline against release 1.1, and `signoff/pending` is empty. The
-sign-off took 2 h 2 min. The release bars (`signoff run signoff/bromo_rte-1.2.toml
---release`) have not been run on release 1.2. The commits after f1ecb71 change no input
-of the layout or of sign-off, only the release make rules, documents, pictures and run
-records.
+sign-off took 2 h 2 min. Then `signoff run signoff/bromo_rte-1.2.toml --release -j 8`
+in the same clone, pulled to commit 32eb5a9 (run release-4, record
+[release4](runs/release4.rst)), ended in SIGNOFF PASS under the release bars: 30
+checks passed, the record check matched full-6's 17 figures, the report listed no
+check as not run, and every input hash equalled full-6's. The commits after f1ecb71
+change no input of the layout or of sign-off, only the release make rules, documents,
+pictures and run records.
 
 **Release 1.1, commit c98fe8e.** A margin ECO on release 1.0's final layout (record
 [eco_margin](runs/eco_margin.rst)), signed off by `make signoff` at commit 697e439 (run
@@ -88,7 +91,7 @@ typical-only timing view are estimates.
 
 | target | limit | release 1.2 | run | release 1.1 (full-5, margin-9) |
 |---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS | PASS, 29 checks; release bars not run | full-6 | PASS, 29 checks; under the release bars PASS, 30 checks |
+| sign-off verdict, both modes | SIGNOFF PASS | PASS, 29 checks; under the release bars PASS, 30 checks | full-6, release-4 | PASS, 29 checks; under the release bars PASS, 30 checks |
 | clock at SS 0.63 V 100 C | 678 ps; goal: setup slack of 10 ps | setup slack +13.96 ps (sign-off, worst of both modes and three corners) | full-6 | +18.1 ps |
 | hold | met; goal: hold slack of 10 ps | hold slack +13.74 ps at FF (sign-off, worst of both modes and three corners) | full-6 | +13.8 ps |
 | cells | about 80,000 (106,000 at two slices) | 118,514 synthesized, 142,952 placed and routed, spares included | full-6, layout-12-2 | 118,514 and 150,924 |
@@ -118,7 +121,6 @@ typical-only timing view are estimates.
 
 ## What was not run or is estimated
 
-- The release bars have not been run on release 1.2.
 - Clock insertion at SS is 364.0 ps, 4.0 ps over release 1.2's aim of 360 ps (and
   16 ps under the 380 ps limit). Three changes to the tree were tried and recorded
   (record layout12): a leaf slew aim of 55 ps, wide wires on the upper levels, and

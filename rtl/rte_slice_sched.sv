@@ -190,11 +190,9 @@ module rte_slice_sched
   logic [7:0] cfg_head_index;
   logic       ack_head_valid;
   logic       app_head_valid;
-  logic       cfg_head_valid;
 
   assign ack_head_valid = ack_stored || (ack_valid && swept);
   assign app_head_valid = app_stored || (app_valid && swept);
-  assign cfg_head_valid = cfg_stored;
   assign ack_head_index = ack_stored ? ack_queued.index : ack_op.index;
   assign app_head_index = app_stored ? app_queued.index : app_op.index;
   assign cfg_head_index = cfg_queued.index;
@@ -231,6 +229,47 @@ module rte_slice_sched
   assign cfg_locked      = (operation_locks && (operation_index == cfg_head_index))
                            || (merge_locks && (merge_index == cfg_head_index));
 
+  // Count the ACKs queued ahead of the newest open or close. The ACK ingress
+  // passes words in port order, and a configuration word reaches this queue
+  // some cycles after it leaves the ingress, so every ACK accepted before it is
+  // queued here by then or has issued. Open and close wait until these have
+  // issued, because an older ACK must never reach the connection an open sets up.
+  logic       cfg_take;
+  logic       cfg_stored_next;
+  logic [1:0] ack_count;
+  logic [1:0] ack_ahead;
+  logic [1:0] ack_ahead_next;
+  logic       cfg_free;
+
+  assign cfg_take        = cfg_valid && swept && cfg_push_ready;
+  assign cfg_stored_next = (cfg_pop || !cfg_stored) ? (!cfg_push_ready || cfg_take) : 1'b1;
+  assign ack_count       = 2'(ack_stored) + 2'(!ack_push_ready);
+
+  always_comb begin
+    ack_ahead_next = ack_ahead;
+    if (cfg_take) begin
+      ack_ahead_next = ack_count - 2'(ack_pop);
+    end else if (ack_pop && (ack_ahead != '0)) begin
+      ack_ahead_next = ack_ahead - 2'd1;
+    end
+  end
+
+  // Register the head's issue condition in place of the queue's own valid, so
+  // that the lock compare still meets a single register in the issue choice
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_ahead <= '0;
+      cfg_free  <= 1'b0;
+    end else begin
+      ack_ahead <= ack_ahead_next;
+      cfg_free  <= cfg_stored_next && (ack_ahead_next == '0);
+    end
+  end
+
+  // Check the issue register against the queue and the count
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+                   cfg_free == (cfg_stored && (ack_ahead == '0)));
+
   // Find the queues that can issue
   logic ack_eligible;
   logic app_eligible;
@@ -238,7 +277,7 @@ module rte_slice_sched
 
   assign ack_eligible = ack_head_valid && !ack_locked;
   assign app_eligible = app_head_valid && !append_busy && !append_waiting && !app_locked;
-  assign cfg_eligible = cfg_head_valid && !cfg_locked;
+  assign cfg_eligible = cfg_free && !cfg_locked;
 
   // Pick a queue in turn after the last one served, a cancelled operation first
   logic       replay;

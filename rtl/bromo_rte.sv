@@ -53,10 +53,7 @@ module bromo_rte
   logic [9:0]            ack_drop_connection;
 
   // West append port
-  logic                  app_skid_ready;
-  logic                  app_word_valid;
   logic                  app_word_ready;
-  append_word_t          app_word;
   logic [NUM_SLICES-1:0] app_slice_valid;
   logic [NUM_SLICES-1:0] app_slice_ready;
   slice_append_t         app_op;
@@ -172,22 +169,6 @@ module bromo_rte
     .drop_connection (ack_drop_connection)
   );
 
-  // West append port register
-  rte_skid #(
-    .WIDTH (APP_BITS)
-  ) u_app_port (
-    .clk       (clk),
-    .reset     (reset_west),
-    .in_valid  (app_valid && west_open),
-    .in_ready  (app_skid_ready),
-    .in_data   (app_data),
-    .out_valid (app_word_valid),
-    .out_ready (app_word_ready),
-    .out_data  (app_word)
-  );
-
-  assign app_ready = app_skid_ready && west_open;
-
   // Find an open or close entering the ACK ingress
   /* verilator lint_off UNUSEDSIGNAL */
   config_word_t ack_config;
@@ -200,44 +181,15 @@ module bromo_rte
                      && ((ack_config.opcode == OP_OPEN) || (ack_config.opcode == OP_CLOSE));
   assign west_mark_connection = ack_config.connection;
 
-  // Mark both entries of the append port register. The skid keeps its spare
-  // to itself, so the spare's connection is copied here as it loads, and a
-  // word taken from the pins starts unmarked.
-  /* verilator lint_off UNUSEDSIGNAL */
-  append_word_t app_pin_word;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic         app_word_stale;
-  logic         app_spare_stale;
-  logic [9:0]   app_spare_connection;
-  logic         app_word_load;
-
-  assign app_pin_word = append_word_t'(app_data);
-  assign app_word_load = !app_word_valid || app_word_ready;
-
-  always_ff @(posedge clk) begin
-    if (app_word_load) begin
-      app_word_stale <= !app_skid_ready
-                        && (app_spare_stale || (west_mark && (app_spare_connection == west_mark_connection)));
-    end else begin
-      app_word_stale <= app_word_stale || (west_mark && (app_word.connection == west_mark_connection));
-    end
-    if (app_skid_ready) begin
-      app_spare_stale      <= 1'b0;
-      app_spare_connection <= app_pin_word.connection;
-    end else begin
-      app_spare_stale <= app_spare_stale || (west_mark && (app_spare_connection == west_mark_connection));
-    end
-  end
-
+  // West append port register and dispatch
   rte_append_ingress #(
     .NUM_SLICES (NUM_SLICES)
   ) u_append_ingress (
     .clk             (clk),
-    .reset           (reset),
-    .in_valid        (app_word_valid && !reset_west),
+    .reset           (reset_west),
+    .in_valid        (app_valid && west_open),
     .in_ready        (app_word_ready),
-    .in_data         (app_word),
-    .in_stale        (app_word_stale),
+    .in_data         (append_word_t'(app_data)),
     .mark            (west_mark),
     .mark_connection (west_mark_connection),
     .slice_valid     (app_slice_valid),
@@ -246,6 +198,8 @@ module bromo_rte
     .drop_pulse      (app_drop_pulse),
     .drop_connection (app_drop_connection)
   );
+
+  assign app_ready = app_word_ready && west_open;
 
   // Configuration registers
   rte_cfg_decoder #(

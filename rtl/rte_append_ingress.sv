@@ -1,4 +1,4 @@
-// Append port dispatch
+// Append port register and dispatch
 
 module rte_append_ingress
   import rte_pkg::*;
@@ -10,7 +10,6 @@ module rte_append_ingress
   input  logic                  in_valid,
   output logic                  in_ready,
   input  append_word_t          in_data,
-  input  logic                  in_stale,
   input  logic                  mark,
   input  logic [9:0]            mark_connection,
   output logic [NUM_SLICES-1:0] slice_valid,
@@ -20,64 +19,67 @@ module rte_append_ingress
   output logic [9:0]            drop_connection
 );
 
-  logic                  take;
-  logic                  leave;
-  logic [NUM_SLICES-1:0] target;
-  record_t               record;
-  logic [7:0]            index;
-  logic                  stale;
-  logic                  unused_reserved;
+  logic         held_valid;
+  append_word_t held;
+  logic         stale;
+  logic [3:0]   room;
+  logic         leave;
+  logic         unused_reserved;
 
-  // Decode the slice
+  // Find room in the held word's slice queue. A connection that is not
+  // present has no queue, so its word leaves at once and is counted.
   always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      room[s] = 1'b1;
+    end
     for (int s = 0; s < NUM_SLICES; s++) begin
-      target[s] = (in_data.connection[9:8] == 2'(s));
+      room[s] = slice_ready[s];
     end
   end
 
-  assign leave = |(slice_valid & slice_ready);
-  assign in_ready = !(|slice_valid) || leave;
-  assign take = in_valid && in_ready;
+  // Take a word only when the held one leaves. The ready starts from registers
+  // alone, the held slice field and the slices' own queue readys, so no pin
+  // reaches it and a word for a full queue holds up no word for another slice.
+  assign leave    = held_valid && room[held.connection[9:8]];
+  assign in_ready = !held_valid || room[held.connection[9:8]];
 
-  // Hold the destination
   always_ff @(posedge clk) begin
     if (reset) begin
-      slice_valid <= '0;
-      drop_pulse  <= 1'b0;
+      held_valid <= 1'b0;
+      drop_pulse <= 1'b0;
     end else begin
-      if (take) begin
-        slice_valid <= target;
-      end else begin
-        slice_valid <= slice_valid & ~slice_ready;
+      if (in_ready) begin
+        held_valid <= in_valid;
       end
-      drop_pulse <= take && !(|target);
+      drop_pulse <= leave && (32'(held.connection[9:8]) >= NUM_SLICES);
     end
   end
 
-  // Store the record and its index
   always_ff @(posedge clk) begin
-    if (take) begin
-      record          <= in_data.record;
-      index           <= in_data.connection[7:0];
-      drop_connection <= in_data.connection;
+    if (in_ready) begin
+      held <= in_data;
     end
+    drop_connection <= held.connection;
   end
 
-  // Mark the held append, or the one taken in the same cycle, stale
+  // Mark the held word stale, starting each word from the pins unmarked
   always_ff @(posedge clk) begin
-    if (take) begin
-      stale <= in_stale || (mark && (in_data.connection == mark_connection));
+    if (in_ready) begin
+      stale <= 1'b0;
     end else begin
-      stale <= stale || (mark && (drop_connection == mark_connection));
+      stale <= stale || (mark && (held.connection == mark_connection));
     end
   end
 
-  // Mark the record valid
+  // Offer the word to its slice and mark the record valid
   always_comb begin
-    slice_op = '{stale: stale, record: record, index: index};
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      slice_valid[s] = held_valid && (held.connection[9:8] == 2'(s));
+    end
+    slice_op = '{stale: stale, record: held.record, index: held.connection[7:0]};
     slice_op.record.valid = 1'b1;
   end
 
-  assign unused_reserved = ^in_data.reserved;
+  assign unused_reserved = ^held.reserved;
 
 endmodule

@@ -54,6 +54,8 @@ module bromo_rte
 
   // West append port
   logic                  app_word_ready;
+  logic [NUM_SLICES-1:0][ORDER_BITS-1:0] app_order;
+  logic [NUM_SLICES-1:0] app_ordered;
   logic [NUM_SLICES-1:0] app_slice_valid;
   logic [NUM_SLICES-1:0] app_slice_ready;
   slice_append_t         app_op;
@@ -181,6 +183,34 @@ module bromo_rte
                      && ((ack_config.opcode == OP_OPEN) || (ack_config.opcode == OP_CLOSE));
   assign west_mark_connection = ack_config.connection;
 
+  // Note each open or close of a present connection that the ACK port takes.
+  // The fields are copied from the pins every cycle, so no logic sits on them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  config_word_t                          ack_pin_config;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                                  ack_taken;
+  logic                                  ack_taken_config;
+  logic [3:0]                            ack_taken_opcode;
+  logic [1:0]                            ack_taken_slice;
+  logic [NUM_SLICES-1:0]                 config_taken;
+  logic [NUM_SLICES-1:0][ORDER_BITS-1:0] config_issued;
+
+  assign ack_pin_config = config_word_t'(ack_data);
+
+  always_ff @(posedge clk) begin
+    ack_taken        <= ack_valid && ack_ready;
+    ack_taken_config <= (ack_pin_config.kind == KIND_CONFIG);
+    ack_taken_opcode <= ack_pin_config.opcode;
+    ack_taken_slice  <= ack_pin_config.connection[9:8];
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      config_taken[s] = ack_taken && ack_taken_config && (ack_taken_slice == 2'(s))
+                        && ((ack_taken_opcode == OP_OPEN) || (ack_taken_opcode == OP_CLOSE));
+    end
+  end
+
   // West append port register and dispatch
   rte_append_ingress #(
     .NUM_SLICES (NUM_SLICES)
@@ -192,9 +222,13 @@ module bromo_rte
     .in_data         (append_word_t'(app_data)),
     .mark            (west_mark),
     .mark_connection (west_mark_connection),
+    .config_taken    (config_taken),
+    .config_issued   (config_issued),
     .slice_valid     (app_slice_valid),
     .slice_ready     (app_slice_ready),
     .slice_op        (app_op),
+    .slice_order     (app_order),
+    .slice_ordered   (app_ordered),
     .drop_pulse      (app_drop_pulse),
     .drop_connection (app_drop_connection)
   );
@@ -242,9 +276,12 @@ module bromo_rte
       .app_valid        (app_slice_valid[s]),
       .app_ready        (app_slice_ready[s]),
       .app_op           (app_op),
+      .app_order        (app_order[s]),
+      .app_ordered      (app_ordered[s]),
       .cfg_valid        (cfg_slice_valid[s]),
       .cfg_ready        (cfg_slice_ready[s]),
       .cfg_op           (cfg_op),
+      .config_issued    (config_issued[s]),
       .resend_valid     (resend_valid[s]),
       .resend_ready     (resend_ready[s]),
       .resend           (resend[s]),

@@ -5,18 +5,22 @@ module rte_append_ingress
 #(
   parameter int NUM_SLICES = 4
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  in_valid,
-  output logic                  in_ready,
-  input  append_word_t          in_data,
-  input  logic                  mark,
-  input  logic [9:0]            mark_connection,
-  output logic [NUM_SLICES-1:0] slice_valid,
-  input  logic [NUM_SLICES-1:0] slice_ready,
-  output slice_append_t         slice_op,
-  output logic                  drop_pulse,
-  output logic [9:0]            drop_connection
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  in_valid,
+  output logic                                  in_ready,
+  input  append_word_t                          in_data,
+  input  logic                                  mark,
+  input  logic [9:0]                            mark_connection,
+  input  logic [NUM_SLICES-1:0]                 config_taken,
+  input  logic [NUM_SLICES-1:0][ORDER_BITS-1:0] config_issued,
+  output logic [NUM_SLICES-1:0]                 slice_valid,
+  input  logic [NUM_SLICES-1:0]                 slice_ready,
+  output slice_append_t                         slice_op,
+  output logic [NUM_SLICES-1:0][ORDER_BITS-1:0] slice_order,
+  output logic [NUM_SLICES-1:0]                 slice_ordered,
+  output logic                                  drop_pulse,
+  output logic [9:0]                            drop_connection
 );
 
   logic         held_valid;
@@ -37,9 +41,9 @@ module rte_append_ingress
     end
   end
 
-  // Take a word only when the held one leaves. The ready starts from registers
-  // alone, the held slice field and the slices' own queue readys, so no pin
-  // reaches it and a word for a full queue holds up no word for another slice.
+  // Take a word while the register is empty or its word leaves. The ready
+  // starts from registers alone (the held slice field and the slices' queue
+  // readys), so no pin reaches it, and only a word for a full queue waits here.
   assign leave    = held_valid && room[held.connection[9:8]];
   assign in_ready = !held_valid || room[held.connection[9:8]];
 
@@ -68,6 +72,40 @@ module rte_append_ingress
       stale <= 1'b0;
     end else begin
       stale <= stale || (mark && (held.connection == mark_connection));
+    end
+  end
+
+  // Count the opens and closes of each slice taken at the ACK port. A count
+  // arrives the cycle after its word is taken, so the next value is the count
+  // of those taken before a word that the pins offer now.
+  logic [NUM_SLICES-1:0][ORDER_BITS-1:0] config_count;
+  logic [NUM_SLICES-1:0][ORDER_BITS-1:0] config_count_next;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      config_count_next[s] = config_count[s] + ORDER_BITS'(config_taken[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_count <= '0;
+    end else begin
+      config_count <= config_count_next;
+    end
+  end
+
+  // Keep the count of every slice with the word, because its slice comes from
+  // the pins, and note when each slice has issued them while the word waits.
+  // Each slice reads its own pair, so no slice decode lies in front of them.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (in_ready) begin
+        slice_order[s]   <= config_count_next[s];
+        slice_ordered[s] <= order_reached(config_issued[s], config_count_next[s]);
+      end else begin
+        slice_ordered[s] <= slice_ordered[s] || order_reached(config_issued[s], slice_order[s]);
+      end
     end
   end
 

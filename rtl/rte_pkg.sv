@@ -24,6 +24,17 @@ package rte_pkg;
   localparam int HOLDOFF_BITS = 10;
   localparam logic [HOLDOFF_BITS-1:0] HOLDOFF_RESET = 10'd244;
 
+  // Opens and closes of a slice, counted modulo 2^ORDER_BITS. An append's count
+  // is never more than 16 ahead of its slice's, so the sign bit of the
+  // difference tells whether the slice has issued all of them.
+  localparam int ORDER_BITS = 5;
+
+  function automatic logic order_reached(logic [ORDER_BITS-1:0] issued, logic [ORDER_BITS-1:0] order);
+    logic [ORDER_BITS-1:0] ahead;
+    ahead = issued - order;
+    return !ahead[ORDER_BITS-1];
+  endfunction
+
   // Word kinds on the ACK port
   localparam logic KIND_ACK = 1'b0;
   localparam logic KIND_CONFIG = 1'b1;

@@ -14,9 +14,12 @@ module rte_slice_sched
   input  logic                  app_valid,
   output logic                  app_ready,
   input  slice_append_t         app_op,
+  input  logic [ORDER_BITS-1:0] app_order,
+  input  logic                  app_ordered,
   input  logic                  cfg_valid,
   output logic                  cfg_ready,
   input  slice_config_t         cfg_op,
+  output logic [ORDER_BITS-1:0] config_issued,
   input  logic                  operation_hold,
   input  logic                  freeze,
   input  logic                  frozen,
@@ -231,13 +234,44 @@ module rte_slice_sched
   assign cfg_locked      = (operation_locks && (operation_index == cfg_head_index))
                            || (merge_locks && (merge_index == cfg_head_index));
 
+  // Hold each append until this slice has issued every open and close taken at
+  // the ACK port before the append was taken at its own, so that an append taken
+  // after a close never reaches the connection as it stood before the close.
+  // The progress of the spare is kept here beside the queue, and the port word
+  // brings its own from the West edge.
+  logic                  push_ordered;
+  logic                  head_ordered;
+  logic                  spare_ordered;
+  logic [ORDER_BITS-1:0] head_order;
+  logic [ORDER_BITS-1:0] spare_order;
+  logic                  app_head_ordered;
+
+  assign push_ordered = app_ordered || order_reached(config_issued, app_order);
+
+  always_ff @(posedge clk) begin
+    if (!app_stored || app_pop) begin
+      head_order   <= app_push_ready ? app_order : spare_order;
+      head_ordered <= app_push_ready ? push_ordered : (spare_ordered || order_reached(config_issued, spare_order));
+    end else begin
+      head_ordered <= head_ordered || order_reached(config_issued, head_order);
+    end
+    if (app_push_ready) begin
+      spare_order   <= app_order;
+      spare_ordered <= push_ordered;
+    end else begin
+      spare_ordered <= spare_ordered || order_reached(config_issued, spare_order);
+    end
+  end
+
+  assign app_head_ordered = app_stored ? head_ordered : app_ordered;
+
   // Find the queues that can issue
   logic ack_eligible;
   logic app_eligible;
   logic cfg_eligible;
 
   assign ack_eligible = ack_head_valid && !ack_locked;
-  assign app_eligible = app_head_valid && !append_busy && !append_waiting && !app_locked;
+  assign app_eligible = app_head_valid && app_head_ordered && !append_busy && !append_waiting && !app_locked;
   assign cfg_eligible = cfg_head_valid && !cfg_locked;
 
   // Pick a queue in turn after the last one served, a cancelled operation first
@@ -371,6 +405,15 @@ module rte_slice_sched
   assign confirm = issue_valid && !operation_hold;
   assign ack_pop = confirm && (issue_queue == QUEUE_ACK);
   assign cfg_pop = confirm && (issue_queue == QUEUE_CONFIG);
+
+  // Count the opens and closes issued
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_issued <= '0;
+    end else if (cfg_pop) begin
+      config_issued <= config_issued + 1'b1;
+    end
+  end
 
   // Cancel the operation whose read data cannot be captured, and replay it from
   // the operation registers once the search has taken the held records

@@ -53,10 +53,9 @@ module bromo_rte
   logic [9:0]            ack_drop_connection;
 
   // West append port
-  logic                  app_skid_ready;
-  logic                  app_word_valid;
   logic                  app_word_ready;
-  append_word_t          app_word;
+  logic [NUM_SLICES-1:0][ORDER_BITS-1:0] app_order;
+  logic [NUM_SLICES-1:0] app_ordered;
   logic [NUM_SLICES-1:0] app_slice_valid;
   logic [NUM_SLICES-1:0] app_slice_ready;
   slice_append_t         app_op;
@@ -172,22 +171,6 @@ module bromo_rte
     .drop_connection (ack_drop_connection)
   );
 
-  // West append port register
-  rte_skid #(
-    .WIDTH (APP_BITS)
-  ) u_app_port (
-    .clk       (clk),
-    .reset     (reset_west),
-    .in_valid  (app_valid && west_open),
-    .in_ready  (app_skid_ready),
-    .in_data   (app_data),
-    .out_valid (app_word_valid),
-    .out_ready (app_word_ready),
-    .out_data  (app_word)
-  );
-
-  assign app_ready = app_skid_ready && west_open;
-
   // Find an open or close entering the ACK ingress
   /* verilator lint_off UNUSEDSIGNAL */
   config_word_t ack_config;
@@ -200,52 +183,57 @@ module bromo_rte
                      && ((ack_config.opcode == OP_OPEN) || (ack_config.opcode == OP_CLOSE));
   assign west_mark_connection = ack_config.connection;
 
-  // Mark both entries of the append port register. The skid keeps its spare
-  // to itself, so the spare's connection is copied here as it loads, and a
-  // word taken from the pins starts unmarked.
+  // Note each open or close of a present connection that the ACK port takes.
+  // The fields are copied from the pins every cycle, so no logic sits on them.
   /* verilator lint_off UNUSEDSIGNAL */
-  append_word_t app_pin_word;
+  config_word_t                          ack_pin_config;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic         app_word_stale;
-  logic         app_spare_stale;
-  logic [9:0]   app_spare_connection;
-  logic         app_word_load;
+  logic                                  ack_taken;
+  logic                                  ack_taken_config;
+  logic [3:0]                            ack_taken_opcode;
+  logic [1:0]                            ack_taken_slice;
+  logic [NUM_SLICES-1:0]                 config_taken;
+  logic [NUM_SLICES-1:0][ORDER_BITS-1:0] config_issued;
 
-  assign app_pin_word = append_word_t'(app_data);
-  assign app_word_load = !app_word_valid || app_word_ready;
+  assign ack_pin_config = config_word_t'(ack_data);
 
   always_ff @(posedge clk) begin
-    if (app_word_load) begin
-      app_word_stale <= !app_skid_ready
-                        && (app_spare_stale || (west_mark && (app_spare_connection == west_mark_connection)));
-    end else begin
-      app_word_stale <= app_word_stale || (west_mark && (app_word.connection == west_mark_connection));
-    end
-    if (app_skid_ready) begin
-      app_spare_stale      <= 1'b0;
-      app_spare_connection <= app_pin_word.connection;
-    end else begin
-      app_spare_stale <= app_spare_stale || (west_mark && (app_spare_connection == west_mark_connection));
+    ack_taken        <= ack_valid && ack_ready;
+    ack_taken_config <= (ack_pin_config.kind == KIND_CONFIG);
+    ack_taken_opcode <= ack_pin_config.opcode;
+    ack_taken_slice  <= ack_pin_config.connection[9:8];
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      config_taken[s] = ack_taken && ack_taken_config && (ack_taken_slice == 2'(s))
+                        && ((ack_taken_opcode == OP_OPEN) || (ack_taken_opcode == OP_CLOSE));
     end
   end
 
+  // West append port register and dispatch
   rte_append_ingress #(
     .NUM_SLICES (NUM_SLICES)
   ) u_append_ingress (
     .clk             (clk),
-    .reset           (reset),
-    .in_valid        (app_word_valid && !reset_west),
+    .reset           (reset_west),
+    .in_valid        (app_valid && west_open),
     .in_ready        (app_word_ready),
-    .in_data         (app_word),
-    .in_stale        (app_word_stale),
+    .in_data         (append_word_t'(app_data)),
     .mark            (west_mark),
     .mark_connection (west_mark_connection),
+    .config_taken    (config_taken),
+    .config_issued   (config_issued),
     .slice_valid     (app_slice_valid),
     .slice_ready     (app_slice_ready),
     .slice_op        (app_op),
+    .slice_order     (app_order),
+    .slice_ordered   (app_ordered),
     .drop_pulse      (app_drop_pulse),
     .drop_connection (app_drop_connection)
   );
+
+  assign app_ready = app_word_ready && west_open;
 
   // Configuration registers
   rte_cfg_decoder #(
@@ -288,9 +276,12 @@ module bromo_rte
       .app_valid        (app_slice_valid[s]),
       .app_ready        (app_slice_ready[s]),
       .app_op           (app_op),
+      .app_order        (app_order[s]),
+      .app_ordered      (app_ordered[s]),
       .cfg_valid        (cfg_slice_valid[s]),
       .cfg_ready        (cfg_slice_ready[s]),
       .cfg_op           (cfg_op),
+      .config_issued    (config_issued[s]),
       .resend_valid     (resend_valid[s]),
       .resend_ready     (resend_ready[s]),
       .resend           (resend[s]),

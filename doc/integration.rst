@@ -57,6 +57,11 @@ The engine relies on these rules from its neighbours:
   whose tag is not the oldest outstanding one (counted in DROP_DMA_TAG).
 - The transmit framer must append a connection's PDUs in sequence order, each starting
   where the previous one ended.
+- The transmit framer must not append a PDU that has a data digest and padding before
+  its data. The record has no PDO, so the engine takes the data to follow the header
+  and its digest directly (PDO equal to HLEN, plus 4 with a header digest) and would
+  resend a padded PDU with a digest over its pad bytes. With data digests in use, the
+  host's PDU data alignment (HPDA) must therefore be 0.
 - The transmit framer must keep taking ``seg_`` beats while an append waits for
   ``app_ready``. An append can wait for an ACK that waits for the East port, so a
   framer that stops ``seg_ready`` while an append waits can stop both ports for good.
@@ -83,8 +88,9 @@ Connections are opened and closed by configuration words on the ACK port:
   stored in the new connection.
 - An open of a connection that is already open sets it up again, discards its records
   without completions and drops its waiting append.
-- A connection number from 512 up is not present in this build. Its words are dropped
-  and counted in DROP_CONNECTION, and an open or close of it returns status 3.
+- A connection number from 512 up is not present in this build. Its ACKs and appends
+  are dropped and counted in DROP_CONNECTION. An open or close of a connection that is
+  not present returns status 3 and is not counted.
 
 The engine repeats a lost resend only after the hold-off that HOLDOFF sets, in ticks
 of 256 cycles. The reset value of 244 (about 42.35 us) covers a network round trip of

@@ -219,9 +219,9 @@ The top bits of a connection number select its slice (``connection[9:8]``) and t
 low eight bits select the connection within the slice. With ``NUM_SLICES`` slices,
 connections from ``256 * NUM_SLICES`` up are not present. A connection must be opened
 by a configuration word, and its response received, before its ACKs and appends are
-sent. The framer must
-append a connection's PDUs in sequence order, each one starting at the end of the one
-before.
+sent. The framer must append a connection's PDUs in sequence order, each one starting
+at the end of the one before. The first PDU after an open starts at its initial
+sequence.
 
 Sequence numbers are compared modulo 2^32. A number ``b`` is later than ``a`` when
 ``(b - a) mod 2^32`` lies from 1 to 2^31 - 1. The end of a record is
@@ -284,7 +284,9 @@ An ACK word moves through these steps in its slice.
 3. Blocks ``0`` to ``block_count - 1`` are read (at most four). A block is invalid
    when its right edge is not later than its left edge. An invalid block is ignored
    and counted in DROP_INVALID_SACK. A ``block_count`` of 5 to 7 counts once there and
-   uses all four blocks.
+   uses all four blocks. A block that reaches more than 2^31 - 1 bytes past the
+   cumulative ACK is forbidden input. TCP's window of at most 2^30 bytes never
+   produces one.
 4. The stored and the received blocks are clipped to the bytes later than or equal to
    the new cumulative ACK, and a block left empty is discarded. Their union is formed,
    with blocks that overlap or touch joined into one, and the four lowest blocks are
@@ -292,6 +294,7 @@ An ACK word moves through these steps in its slice.
 5. Records whose end lies after the old cumulative ACK and not after the new one are
    covered. Covered records at the tail of the ring free their slots. Each covered
    record whose ``last`` bit is set releases its command's completion, once.
+   Completions that one ACK releases leave in ring order, oldest record first.
 6. The holes are formed from the stored blocks: hole 0 runs from the cumulative ACK
    to the left edge of block 0, and hole ``j`` from the right edge of block ``j - 1``
    to the left edge of block ``j``. An empty hole 0 is no hole.
@@ -300,7 +303,8 @@ An ACK word moves through these steps in its slice.
    no record holds is dropped and counted in DROP_NO_RECORD, in every ACK that shows
    it. A hole that a record holds is reported or held off, by the rule below. A
    reported hole's record is resent. Holes of one ACK that fall in one record give
-   one resend, and the resends of one ACK leave in hole order.
+   one resend. A slice's resends leave in the order of its ACKs, and those of one ACK
+   in hole order.
 
 Repeat hold-off
 ---------------
@@ -316,6 +320,7 @@ flag for each of its eight ring slots and a stamp, the time of its last resend.
   resend and no counter.
 - Every reported hole sets its record's flag, and an ACK with at least one reported hole
   sets the stamp to the time of its check. A hole that no record holds sets neither.
+- Every hole of one ACK is checked against the stamp as it stood before that ACK.
 - A record's flag is cleared when its slot is freed. Open, close, reset and the reset
   sweep clear every flag and the stamp.
 
@@ -326,13 +331,14 @@ another PDU of the connection starts the hold-off again for the PDUs already res
 Such restarts are bounded, because the ring cannot move past the tail record while its
 hole stays. Design review R23 gives a bound of 14.
 
-The time base counts ticks of 256 cycles (173.6 ns) modulo 8,192. It starts at 0 when
-the reset ends and counts up once every 256 cycles from there. An ACK's holes are
-checked in cycle 7 of the slice pipeline (Bromo-RTE plan, Slice pipeline), seven cycles
-after the ACK moves at the West port when it waits for nothing and later when it waits,
-so a bench must allow one tick either way for an ACK near a tick boundary. With HOLDOFF set to
-``H``, a repeat comes at the first ACK checked at least ``256 H + 1`` and at most
-``256 (H + 1)`` cycles after the check that set the stamp.
+The time base counts ticks of 256 cycles (173.6 ns) modulo 8,192. It is 0 at the first
+edge at which ``rst_n`` is high and first counts up 257 cycles after that edge, then
+once every 256 cycles. An ACK's holes are checked in cycle 7 of the slice pipeline
+(Bromo-RTE plan, Slice pipeline), seven cycles after the ACK moves at the West port when
+it waits for nothing and later when it waits, so a bench must allow one tick either way
+for an ACK near a tick boundary. With HOLDOFF set to ``H``, a repeat comes at the first
+ACK checked at least ``256 H + 1`` and at most ``256 (H + 1)`` cycles after the check
+that set the stamp.
 
 =========  =====================================  ==========================
 HOLDOFF    Hold-off                               Note
@@ -381,13 +387,17 @@ fresh digests.
 - The segment beats carry the PDU realigned, byte 0 of the PDU in byte 0 of the
   first beat. Every beat carries 32 bytes except the last, which carries the rest.
   Bytes past ``byte_count`` are 0. ``first_sequence`` is the record's start plus 32 times
-  the beat's index. A PDU that does not start at byte 0 of its host word takes one
+  the beat's index. A PDU that does not start at byte 0 of its host word can take one
   more DMA beat than segment beats.
 - With ``header_digest`` set, bytes HLEN to HLEN + 3 carry the CRC32C of bytes 0 to
   HLEN - 1. With ``data_digest`` set, the last four bytes carry the CRC32C of the
   bytes from the data offset to the fifth byte from the end, where the data offset is
   HLEN, plus 4 with a header digest. The digest of an empty range is 0. Whatever the
   host holds in a digest field is replaced.
+- The record has no PDO. In a PDU with a data digest the data must follow the header
+  and its digest directly (PDO equal to HLEN, plus 4 with a header digest), because a
+  PDU with padding before its data would be resent with a digest over its pad bytes.
+  With data digests in use, the host's PDU data alignment (HPDA) must therefore be 0.
 - CRC32C is the Castagnoli CRC (reflected polynomial 0x82F63B78, initial value and
   final XOR 0xFFFFFFFF), and a digest field holds it least significant byte first.
 
@@ -398,10 +408,11 @@ Completions and the fence
 
 A completion is released when the cumulative ACK covers the end of a record whose
 ``last`` bit is set, or when such a record is appended already covered. A completion,
-and the response to an open or close, is held until every resend that its slice
-queued before it has left the East port. Holes still in the slice's search count as
-queued, and so do the holes of the ACK that releases the completion. A completion
-that has passed its fence stays passed while it waits for the South port. The target
+and the response to an open or close, is held until every resend that its slice queued
+before it has left the East port. It leaves the South port only in a cycle after the
+last beat of each resend that holds it. Holes still in the slice's search count as
+queued, and so do the holes of the ACK that releases the completion. A completion that
+has passed its fence stays passed while it waits for the South port. The target
 controller can therefore free a command's buffer at once. A completion with no such
 resend ahead of it is not held.
 
@@ -414,8 +425,10 @@ The South port carries completions, configuration responses and errors.
 - A slice's completions and open and close responses leave in the order released.
 - Between slices, and between slices and register responses, the order is free.
 - A configuration word that meets a stalled South port waits for it. Further
-  configuration words wait in the decoder's queue of two, and ``ack_ready`` falls
-  while the word at the port is a configuration word that cannot be taken.
+  configuration words wait, up to eleven in all with the South port stalled, and
+  fewer when completions or error words also wait for the port. ``ack_ready`` then
+  falls, and ACKs behind them wait as well. Opens and closes of present connections
+  go on to their slices and wait there, so more of them can be taken.
 
 Configuration
 -------------
@@ -425,7 +438,8 @@ Every configuration word gets exactly one response of kind 1 with its tag in ``i
 ========  ==========================================================================
 Opcode    Action and response
 ========  ==========================================================================
-read      ``read_data`` holds the register; status 1 for an unknown address
+read      ``read_data`` holds the register; status 1 and ``read_data`` 0 for an
+          unknown address
 write     the register is written; status 1 for an unknown or read-only address
 open      the connection's state is set to the initial sequence as cumulative ACK,
           no blocks, no records and no holes, and it is open; an open connection is
@@ -435,8 +449,8 @@ close     the connection is closed and its records are discarded without
 other     status 2
 ========  ==========================================================================
 
-An open or close of a connection that is not present returns status 3. The response
-to an open or close carries the connection.
+An open or close of a connection that is not present returns status 3 and is not
+counted. The response to an open or close carries the connection.
 
 Registers
 
@@ -444,9 +458,19 @@ Registers
 Address   Name                    Access  Reset     Contents
 ========  ======================  ======  ========  ===================================
 0x00      ID                      RO      --        0x425254 in 31:8, NUM_SLICES in 7:0
-0x01      HOLDOFF                 RW      244       repeat hold-off in ticks, in 9:0
-0x02      STATUS                  RO      --        fetches outstanding in 12:8
-0x10      DROP_CONNECTION         RW      0         words for connections not present
+0x01      HOLDOFF                 RW      244       repeat hold-off in ticks, in 9:0;
+                                                    bits 31:10 ignored on write and
+                                                    read as 0
+0x02      STATUS                  RO      --        fetches outstanding in 12:8, each
+                                                    from the engine's request until
+                                                    the engine takes its last data
+                                                    beat; up to two requests not yet
+                                                    moved on ``dreq`` count, as does
+                                                    a fetch whose last beat has moved
+                                                    and waits in the ``drsp`` port
+                                                    register
+0x10      DROP_CONNECTION         RW      0         ACKs and appends for connections
+                                                    not present
 0x11      DROP_CLOSED_ACK         RW      0         ACKs for closed connections
 0x12      DROP_INVALID_SACK       RW      0         invalid SACK blocks
 0x13      DROP_CLOSED_APPEND      RW      0         appends for closed connections
@@ -456,26 +480,30 @@ Address   Name                    Access  Reset     Contents
 ========  ======================  ======  ========  ===================================
 
 The counters are 16 bits wide, read as 32 bits, and stop at 0xFFFF. A write of any
-value clears a counter.
+value clears a counter. A clear takes effect when the decoder forms the write's
+response, so an event of a word accepted before that response has left the South port
+can be counted before or after the clear.
 
 Errors
 ------
 
-When one of the counters DROP_CONNECTION to DROP_DMA_TAG goes from zero to one, one
-error word (kind 2) goes out on the South port with the counter's address in ``id``
-and the connection of the event (0 for a DMA beat). Later events of that counter are
-only counted until the counter is cleared, which arms its report again. COVERED_APPEND
+When one of the counters DROP_CONNECTION to DROP_DMA_TAG leaves zero, one error word
+(kind 2) goes out on the South port with the counter's address in ``id`` and the
+connection of the event (0 for a DMA beat). Later events of that counter are only
+counted until the counter is cleared, which arms its report again. COVERED_APPEND
 reports no error.
 
 Order of requests that meet
 ---------------------------
 
-The ACK port and the append port feed separate queues in each slice, so the engine
-keeps the order within each port but not between them. An ACK and an append of one
-connection are processed in either order unless the append's slice operation has ended
-before the ACK reaches the West port, which takes a few cycles without contention. The
-outcome of each order is defined below. In the same way, send a connection's first
-append or ACK only after the response to its open.
+ACKs, appends, and opens and closes reach a slice by separate paths and wait there in
+separate queues. The engine keeps the order of each slice's ACKs and of each slice's
+appends, but not the order between the three kinds, although ACKs and configuration
+words share a port. An ACK and an append of one connection are processed in either order
+unless the append's slice operation has ended before the ACK reaches the West port,
+which takes 10 cycles from the append's transfer when its slice is idle. The outcome of
+each order is defined below. In the same way, send a connection's first append or ACK
+only after the response to its open.
 
 =================================================  =====================================
 Requests                                           Outcome
@@ -486,17 +514,20 @@ shows
 ACK that covers the end of a PDU processed         covered on arrival, completion
 before the PDU's append                            released if ``last``
 ninth append ahead of the ACK that frees a slot    waits, then stored
-open or close with ACKs of that connection         ACKs and configuration words have
-queued                                             separate queues; each ACK is taken
-                                                   before the close or dropped after it
+open or close with ACKs of that connection         each ACK is taken before the open or
+queued                                             close, or dropped after it, and
+                                                   never applies to the connection
+                                                   that an open sets up
+ACK accepted after a close, before its response    taken before the close or dropped
+                                                   after it
 close with resends queued                          response after they leave East
 two holes in one PDU, one ACK                      one resend
 two holes in one PDU, two ACKs                     one resend, the second held off
                                                    until the hold-off has passed
 HOLDOFF write while hold-offs run                  later checks use the new value
 completions from several slices                    order between slices free
-configuration response behind a stalled            waits; ``ack_ready`` falls when the
-completion port                                    decoder's queue is full
+configuration response behind a stalled            waits, and the ACK port stops as
+completion port                                    Completions and the fence gives
 two ACKs of one connection                         processed in arrival order
 =================================================  =====================================
 

@@ -25,12 +25,13 @@ module rte_hole_search
   input  logic [STAMP_BITS-1:0]         hole_stamp,
   input  logic [HOLDOFF_BITS-1:0]       holdoff,
   input  logic [STAMP_BITS-1:0]         time_now,
+  input  logic [7:0]                    entered,
   output logic [RING_SLOTS-1:0]         checked_resent,
   output logic [STAMP_BITS-1:0]         checked_stamp,
   output logic                          result_valid,
   input  logic                          result_ready,
   output resend_t                       result,
-  output logic [2:0]                    searched,
+  output logic [7:0]                    searched,
   output logic                          resent,
   output logic                          no_record,
   output logic [7:0]                    no_record_index
@@ -50,12 +51,14 @@ module rte_hole_search
   logic [1:0]                  started;
   logic [1:0][2:0]             remaining;
   hole_info_t [1:0]            info;
+  logic [1:0][7:0]             entry_mark;
 
   // ACK that found both buffers busy, its records held in the capture register
   logic                   deferred_wait;
   logic [SACK_BLOCKS-1:0] deferred_report;
   logic [2:0]             deferred_count;
   hole_info_t             deferred_info;
+  logic [7:0]             deferred_mark;
 
   // Pipeline after the pick
   logic advance;
@@ -370,6 +373,7 @@ module rte_hole_search
       deferred_report <= merge_report;
       deferred_count  <= merge_count;
       deferred_info   <= merge_info;
+      deferred_mark   <= entered;
     end else begin
       deferred_report <= deferred_view;
       deferred_count  <= deferred_view_count;
@@ -381,6 +385,7 @@ module rte_hole_search
     logic       gated_clk;
     logic       load;
     hole_info_t kept;
+    logic [7:0] mark;
 
     assign load = fresh[buffer] || (deferred_load && (next_buffer == 1'(buffer)));
 
@@ -393,9 +398,11 @@ module rte_hole_search
 
     always_ff @(posedge gated_clk) begin
       kept <= fresh[buffer] ? merge_info : deferred_info;
+      mark <= fresh[buffer] ? entered : deferred_mark;
     end
 
-    assign info[buffer] = kept;
+    assign info[buffer]       = kept;
+    assign entry_mark[buffer] = mark;
   end
 
   // Register the picked hole
@@ -531,29 +538,39 @@ module rte_hole_search
     end
   end
 
-  // Count every hole that leaves compare 2, and the held holes dropped a cycle
-  // earlier, and pulse the ones that gave a resend
-  logic [SACK_BLOCKS-1:0] dropped_late;
-  logic [2:0]             dropped_late_count;
+  // Count the holes searched in entry order, up to the first hole of the oldest ACK
+  // still in a buffer or the deferred register. ACKs finish out of order, because
+  // held holes leave at once while an older buffer's holes wait in compare, so a
+  // count of finished holes would let a younger ACK's holes stand in for them. A
+  // buffer stays busy until its last hole has left compare 2, and the count is
+  // registered, so it moves with the resend pulse of that hole. In its first
+  // cycle the deferred register always has a busy buffer ahead of it, and a fresh
+  // buffer's mark is the entered count, so neither mark is read before it loads.
+  logic [7:0] oldest_mark;
 
   always_comb begin
-    dropped_late_count = '0;
-    for (int hole = 0; hole < SACK_BLOCKS; hole++) begin
-      dropped_late_count = dropped_late_count + 3'(dropped_late[hole]);
+    oldest_mark = entered;
+    if (frozen) begin
+      oldest_mark = deferred_mark;
+    end
+    if (busy[!next_buffer] && !fresh[!next_buffer]) begin
+      oldest_mark = entry_mark[!next_buffer];
+    end
+    if (busy[next_buffer]) begin
+      oldest_mark = entry_mark[next_buffer];
     end
   end
 
+  // Pulse the holes that gave a resend or found no record
   always_ff @(posedge clk) begin
     if (reset) begin
-      dropped_late <= '0;
-      searched     <= '0;
-      resent       <= 1'b0;
-      no_record    <= 1'b0;
+      searched  <= '0;
+      resent    <= 1'b0;
+      no_record <= 1'b0;
     end else begin
-      dropped_late <= dropped[0] | dropped[1] | deferred_dropped;
-      searched     <= 3'(match_done) + dropped_late_count;
-      resent       <= match_done && any_hit && !repeated && !match_held;
-      no_record    <= match_done && !any_hit;
+      searched  <= oldest_mark;
+      resent    <= match_done && any_hit && !repeated && !match_held;
+      no_record <= match_done && !any_hit;
     end
   end
 

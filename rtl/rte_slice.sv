@@ -551,7 +551,8 @@ module rte_slice
   logic       result_valid;
   logic       result_ready;
   resend_t    result;
-  logic [2:0] searched;
+  logic [7:0] hole_entered;
+  logic [7:0] hole_searched;
   logic       resent;
   logic       no_record;
   logic [7:0] no_record_index;
@@ -581,12 +582,13 @@ module rte_slice
     .hole_stamp      (m2_state.stamp),
     .holdoff         (holdoff),
     .time_now        (time_now),
+    .entered         (hole_entered),
     .checked_resent  (checked_resent),
     .checked_stamp   (checked_stamp),
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result          (result),
-    .searched        (searched),
+    .searched        (hole_searched),
     .resent          (resent),
     .no_record       (no_record),
     .no_record_index (no_record_index)
@@ -608,9 +610,7 @@ module rte_slice
 
   // Fence counters. At most a few dozen holes or resends are ever in flight,
   // so the counters compare modulo their width.
-  logic [7:0] hole_entered;
   logic [7:0] hole_entered_next;
-  logic [7:0] hole_searched;
   logic [7:0] resend_pushed;
   logic [7:0] resend_finished;
   logic [2:0] new_holes;
@@ -627,12 +627,10 @@ module rte_slice
   always_ff @(posedge clk) begin
     if (reset) begin
       hole_entered    <= '0;
-      hole_searched   <= '0;
       resend_pushed   <= '0;
       resend_finished <= '0;
     end else begin
       hole_entered    <= hole_entered_next;
-      hole_searched   <= hole_searched + 8'(searched);
       resend_pushed   <= resend_pushed + 8'(resent);
       resend_finished <= resend_finished + 8'(resend_done);
     end

@@ -157,7 +157,6 @@ module rte_hole_search
   assign merge_report     = hole_valid ? hole_found : '0;
 
   // Register the check of every operation in merge 2, and measure its hold-off
-  logic                                   check_late;
   logic [SACK_BLOCKS-1:0][RING_SLOTS-1:0] check_hits;
   logic [SACK_BLOCKS-1:0]                 check_found;
   logic [RING_SLOTS-1:0]                  check_resent;
@@ -183,14 +182,6 @@ module rte_hole_search
     check_stamp   <= hole_stamp;
     check_time    <= time_now;
     check_expired <= elapsed > STAMP_BITS'(holdoff);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_late <= 1'b0;
-    end else begin
-      check_late <= check_valid;
-    end
   end
 
   // Hold off each hole whose record was resent, until the hold-off has passed
@@ -428,21 +419,26 @@ module rte_hole_search
   end
 
   // A hole picked in its buffer's fresh cycle is picked before the check has
-  // found whether it is held, so its held bit is taken in the cycle after and
-  // kept through stalls
+  // found whether it is held. Take its held bit only in the first cycle after
+  // the pick, when the check is still its own ACK's, and keep it through stalls,
+  // because the check of any later operation replaces the held vector.
+  logic compare_new;
   logic compare_held;
   logic compare_held_now;
 
-  assign compare_held_now = (compare_early && check_late) ? ((compare_hole & held) != '0) : compare_held;
+  assign compare_held_now = (compare_early && compare_new) ? ((compare_hole & held) != '0) : compare_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      compare_new  <= 1'b0;
       compare_held <= 1'b0;
       match_held   <= 1'b0;
     end else if (advance) begin
+      compare_new  <= 1'b1;
       compare_held <= 1'b0;
       match_held   <= compare_held_now;
     end else begin
+      compare_new  <= 1'b0;
       compare_held <= compare_held_now;
     end
   end

@@ -137,7 +137,13 @@ append writes a record that the next reads would miss.
 ACKs, appends and configuration operations wait in separate queues of two entries each,
 bypassed when empty. The scheduler
 shares the turns among the queues, so that ACKs at the full rate cannot hold back an
-append or a close. An append whose ring already holds eight records is never dropped.
+append or a close. An open or close issues only after the ACKs that were queued ahead
+of it when it entered its queue, so an ACK taken before an open never reaches the
+connection that the open sets up. The West edge counts the opens and closes of each
+slice as the ACK port takes them, each append carries that count, and an append issues
+only once its slice has issued as many opens and closes. An append taken after a close
+therefore never reaches the connection as it stood before the close. An append whose
+ring already holds eight records is never dropped.
 It stays at the head of the slice's append queue and is retried after a later operation
 of its connection has passed merge 2, because the framer can see the ACK that frees a
 slot before the engine does. One append per slice is in flight at a time.
@@ -162,7 +168,9 @@ registered hits, so it has no compare of its own. A hole picked in cycle 7, befo
 check has finished, is dropped at compare 2 if it turns out held. Every other held hole
 is removed from the buffer's pending holes in cycle 8, so a held hole costs the search
 at most that one pick, and a buffer whose holes are all held is released in cycle 8.
-The fence counts a removed hole as searched in that cycle.
+The held bit of a hole picked in cycle 7 is taken once, in the cycle after the pick,
+while the check is still its own ACK's, and kept through any stall. The check of a
+later operation replaces the held vector, so it must never reach a picked hole.
 
 The check's compares are split by ring slot and sit in the channel beside each macro,
 and only the hit flags and the selected 128-bit record leave the channel, so the
@@ -173,10 +181,16 @@ Completion fence
 
 A close is answered, and a completion released, only after every resend that its slice
 queued before it has left the East port, so the host never frees a buffer that a fetch
-still reads. Each slice counts the holes that enter its search and the holes that are
-finished: those that the search drops or merges and the resends whose last beat leaves
-the East port. A completion or close response records the first count when it is formed
-in merge 2, and leaves the slice's completion queue once the second count has caught up.
+still reads. Each slice counts the holes that enter its search, and each ACK keeps
+that count as its mark beside its search buffer or in the deferred register. The search
+reports the mark of the oldest ACK still in a buffer or the deferred register, so a
+hole counts as searched only once its own ACK and every older ACK have left the search,
+whatever order the two buffers finish in. Holes of a younger ACK that are held and
+leave at once therefore never stand in for older holes still in compare. A completion
+or close response records the entered count when it is formed in merge 2. Once the
+search has reached that count, it takes the number of resends queued so far as its
+resend mark, and it leaves the slice's completion queue once as many resends have left
+the East port with their last beat.
 A completion with no resend ahead of it leaves at once. The fence is per slice, so it
 can also wait for another connection's resend in the same slice, which costs latency
 only.

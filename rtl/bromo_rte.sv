@@ -75,6 +75,8 @@ module bromo_rte
   cpl_word_t                           rsp;
   logic [NUM_SLICES-1:0][COUNTERS-1:0] event_pulse;
   logic [NUM_SLICES-1:0][9:0]          event_connection;
+  logic [NUM_SLICES-1:0][2:0]          invalid_count;
+  logic [NUM_SLICES-1:0][9:0]          hole_connection;
   logic [HOLDOFF_BITS-1:0]             holdoff;
   logic [STAMP_BITS-1:0]               time_now;
 
@@ -264,6 +266,8 @@ module bromo_rte
     .rsp                    (rsp),
     .slice_event_pulse      (event_pulse),
     .slice_event_connection (event_connection),
+    .slice_invalid_count    (invalid_count),
+    .slice_hole_connection  (hole_connection),
     .ack_drop_pulse         (ack_drop_pulse),
     .ack_drop_connection    (ack_drop_connection),
     .app_drop_pulse         (app_drop_pulse),
@@ -302,6 +306,8 @@ module bromo_rte
       .time_now         (time_now),
       .event_pulse      (event_pulse[s]),
       .event_connection (event_connection[s]),
+      .invalid_count    (invalid_count[s]),
+      .hole_connection  (hole_connection[s]),
       .swept            (swept[s])
     );
   end

@@ -18,6 +18,8 @@ module rte_cfg_decoder
   output cpl_word_t                             rsp,
   input  logic [NUM_SLICES-1:0][COUNTERS-1:0]   slice_event_pulse,
   input  logic [NUM_SLICES-1:0][9:0]            slice_event_connection,
+  input  logic [NUM_SLICES-1:0][2:0]            slice_invalid_count,
+  input  logic [NUM_SLICES-1:0][9:0]            slice_hole_connection,
   input  logic                                  ack_drop_pulse,
   input  logic [9:0]                            ack_drop_connection,
   input  logic                                  app_drop_pulse,
@@ -54,6 +56,8 @@ module rte_cfg_decoder
 
   logic [NUM_SLICES-1:0][COUNTERS-1:0] slice_pulse_held;
   logic [NUM_SLICES-1:0][9:0]          slice_connection_held;
+  logic [NUM_SLICES-1:0][2:0]          slice_invalid_held;
+  logic [NUM_SLICES-1:0][9:0]          slice_hole_held;
   logic                                ack_drop_held;
   logic [9:0]                          ack_connection_held;
   logic                                app_drop_held;
@@ -63,7 +67,8 @@ module rte_cfg_decoder
   logic [15:0]         counter [COUNTERS];
   logic [16:0]         counter_sum [COUNTERS];
   logic [15:0]         counter_next [COUNTERS];
-  logic [2:0]          increment [COUNTERS];
+  logic [2:0]          pulses [COUNTERS];
+  logic [4:0]          increment [COUNTERS];
   logic [9:0]          event_connection [COUNTERS];
   logic [COUNTERS-1:0] clear;
   logic [REPORTS-1:0]  arm;
@@ -248,20 +253,23 @@ module rte_cfg_decoder
   // Register the event inputs
   always_ff @(posedge clk) begin
     if (reset) begin
-      slice_pulse_held <= '0;
-      ack_drop_held    <= 1'b0;
-      app_drop_held    <= 1'b0;
-      tag_drop_held    <= 1'b0;
+      slice_pulse_held   <= '0;
+      slice_invalid_held <= '0;
+      ack_drop_held      <= 1'b0;
+      app_drop_held      <= 1'b0;
+      tag_drop_held      <= 1'b0;
     end else begin
-      slice_pulse_held <= slice_event_pulse;
-      ack_drop_held    <= ack_drop_pulse;
-      app_drop_held    <= app_drop_pulse;
-      tag_drop_held    <= tag_drop_pulse;
+      slice_pulse_held   <= slice_event_pulse;
+      slice_invalid_held <= slice_invalid_count;
+      ack_drop_held      <= ack_drop_pulse;
+      app_drop_held      <= app_drop_pulse;
+      tag_drop_held      <= tag_drop_pulse;
     end
   end
 
   always_ff @(posedge clk) begin
     slice_connection_held <= slice_event_connection;
+    slice_hole_held       <= slice_hole_connection;
     ack_connection_held   <= ack_drop_connection;
     app_connection_held   <= app_drop_connection;
     outstanding_held      <= outstanding;
@@ -270,28 +278,39 @@ module rte_cfg_decoder
   // Sum the events of each counter
   always_comb begin
     for (int c = 0; c < COUNTERS; c++) begin
-      increment[c] = '0;
+      pulses[c] = '0;
       event_connection[c] = '0;
       for (int s = NUM_SLICES - 1; s >= 0; s--) begin
         if (slice_pulse_held[s][c]) begin
-          increment[c] = increment[c] + 3'd1;
-          event_connection[c] = slice_connection_held[s];
+          pulses[c] = pulses[c] + 3'd1;
+          event_connection[c] = (c == EVENT_NO_RECORD) ? slice_hole_held[s]
+                                                       : slice_connection_held[s];
         end
       end
     end
 
     if (app_drop_held) begin
-      increment[EVENT_CONNECTION] = increment[EVENT_CONNECTION] + 3'd1;
+      pulses[EVENT_CONNECTION] = pulses[EVENT_CONNECTION] + 3'd1;
       event_connection[EVENT_CONNECTION] = app_connection_held;
     end
     if (ack_drop_held) begin
-      increment[EVENT_CONNECTION] = increment[EVENT_CONNECTION] + 3'd1;
+      pulses[EVENT_CONNECTION] = pulses[EVENT_CONNECTION] + 3'd1;
       event_connection[EVENT_CONNECTION] = ack_connection_held;
     end
     if (tag_drop_held) begin
-      increment[EVENT_DMA_TAG] = increment[EVENT_DMA_TAG] + 3'd1;
+      pulses[EVENT_DMA_TAG] = pulses[EVENT_DMA_TAG] + 3'd1;
     end
     event_connection[EVENT_DMA_TAG] = '0;
+
+    for (int c = 0; c < COUNTERS; c++) begin
+      increment[c] = 5'(pulses[c]);
+    end
+
+    // Add every invalid block, up to five for each slice
+    increment[EVENT_INVALID_SACK] = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      increment[EVENT_INVALID_SACK] = increment[EVENT_INVALID_SACK] + 5'(slice_invalid_held[s]);
+    end
   end
 
   // Clear a counter on its write
@@ -327,7 +346,7 @@ module rte_cfg_decoder
   // Arm a report when a counter leaves zero
   always_comb begin
     for (int c = 0; c < REPORTS; c++) begin
-      arm[c] = (clear[c] || (counter[c] == 16'd0)) && (increment[c] != 3'd0);
+      arm[c] = (clear[c] || (counter[c] == 16'd0)) && (increment[c] != '0);
     end
   end
 

@@ -28,6 +28,8 @@ module rte_slice
   input  logic [STAMP_BITS-1:0] time_now,
   output logic [COUNTERS-1:0] event_pulse,
   output logic [9:0]          event_connection,
+  output logic [2:0]          invalid_count,
+  output logic [9:0]          hole_connection,
   output logic                swept
 );
 
@@ -856,60 +858,34 @@ module rte_slice
   // Hold issue while the completion queue could overflow. An operation confirmed
   // now pushes four cycles later, and the one ahead of it may push before then.
   // The hold is registered a cycle ahead of the confirm, so the operation then
-  // in merge 2 counts as a push. Issue also waits while invalid blocks wait to be
-  // pulsed, because an ACK can carry five counts and the pulse takes one a cycle.
-  logic [4:0] invalid_backlog;
-
+  // in merge 2 counts as a push.
   always_ff @(posedge clk) begin
     if (reset) begin
       operation_hold <= 1'b0;
     end else begin
-      operation_hold <= ((32'(completion_count) + 32'(completion_push) + 32'(merge_valid)) > (COMPLETION_DEPTH - 2))
-                        || (invalid_backlog >= 5'd8);
+      operation_hold <= (32'(completion_count) + 32'(completion_push) + 32'(merge_valid)) > (COMPLETION_DEPTH - 2);
     end
   end
 
   // Check the issue rule against overflow
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !completion_push || completion_push_ready);
 
-  // Events, with invalid blocks beyond the first pulsed one per cycle later
-  logic [5:0] invalid_total;
-  logic       invalid_pulse;
-
-  assign invalid_total = 6'(invalid_backlog) + (m2_valid ? 6'(m2_invalid_count) : 6'd0);
-  assign invalid_pulse = invalid_total != '0;
-
-  // Check that the hold keeps every invalid block counted
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) invalid_total <= 6'd32);
-
+  // Register the events
+  // Keep a connection for each source, because the search can report a hole with no
+  // record in the same cycle as the merge 2 events of a later operation.
   always_ff @(posedge clk) begin
     if (reset) begin
-      invalid_backlog <= '0;
-      event_pulse     <= '0;
+      event_pulse   <= '0;
+      invalid_count <= '0;
     end else begin
-      invalid_backlog <= (invalid_total > 6'd32) ? 5'd31 : 5'(invalid_total - 6'(invalid_pulse));
-      event_pulse     <= (m2_valid ? m2_event : '0) | (COUNTERS'(no_record) << EVENT_NO_RECORD);
-      event_pulse[EVENT_INVALID_SACK] <= invalid_pulse;
-    end
-  end
-
-  // Keep the connection of the last invalid blocks for the later pulses
-  logic [7:0] invalid_index;
-
-  always_ff @(posedge clk) begin
-    if (m2_valid && (m2_invalid_count != '0)) begin
-      invalid_index <= m2_index;
+      event_pulse   <= (m2_valid ? m2_event : '0) | (COUNTERS'(no_record) << EVENT_NO_RECORD);
+      invalid_count <= m2_valid ? m2_invalid_count : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m2_valid && (m2_event != '0)) begin
-      event_connection <= {2'(SLICE_INDEX), m2_index};
-    end else if (no_record) begin
-      event_connection <= {2'(SLICE_INDEX), no_record_index};
-    end else begin
-      event_connection <= {2'(SLICE_INDEX), invalid_index};
-    end
+    event_connection <= {2'(SLICE_INDEX), m2_index};
+    hole_connection  <= {2'(SLICE_INDEX), no_record_index};
   end
 
 endmodule

@@ -7,7 +7,7 @@ module stale_tb;
 
   localparam int RESET_CYCLES = 8;
   localparam int WAIT_LIMIT = 4000;
-  localparam int HELD = 4;
+  localparam int HELD = 2;
   localparam logic [9:0] CLOSING = 10'd5;
   localparam logic [9:0] BLOCKING = 10'd6;
   localparam seq_t BLOCKING_START = 32'd1000;
@@ -213,12 +213,12 @@ module stale_tb;
       fail("ninth append of the blocking connection is not waiting");
     end
 
-    // Hold appends of the closing connection in the queue, dispatch and port registers
+    // Hold appends of the closing connection in the queue and the port register
     for (int k = 0; k < HELD; k++) begin
       app_queue.push_back(append_word(CLOSING, 32'(k * LENGTH), 16'h50 + k));
     end
     tick(20);
-    if (app_ready || !dut.app_word_valid || (dut.app_word.connection != CLOSING) || dut.app_skid_ready
+    if (app_ready || !dut.u_append_ingress.held_valid || (dut.u_append_ingress.held.connection != CLOSING)
         || (dut.app_slice_valid != 2'b01)) begin
       fail("appends are not held in the West registers");
     end
@@ -228,8 +228,7 @@ module stale_tb;
     configure(OP_CLOSE, 8'd3, CLOSING, 32'd0);
     $display("stale: close answered at cycle %0d", cycle);
 `ifndef STALE_UNMARKED
-    if (!(dut.app_word_stale && dut.app_spare_stale && dut.u_append_ingress.stale
-          && dut.g_slice[0].u_slice.u_sched.spare_marked)) begin
+    if (!(dut.u_append_ingress.stale && dut.g_slice[0].u_slice.u_sched.spare_marked)) begin
       fail("held appends not all marked after the close");
     end
 `endif

@@ -262,9 +262,15 @@ An append accepted after a close and before the response to the next open breaks
 open rule below. It is dropped as closed, or stored in the new connection when it
 reaches its slice after the open has taken effect.
 
-Each slice has its own append queue of two words. ``app_ready`` falls only while the
-word at the port is addressed to a slice whose append queue is full, so a waiting
-append holds up only later appends at the port.
+Each slice has its own append queue of two words, and the port register holds one more
+word. ``app_ready`` falls only while the word in the port register is addressed to a
+slice whose append queue is full, so at most three appends of one slice are taken ahead
+of its ring, and a waiting append holds up only the appends behind it at the port.
+
+An append issues in its slice only after the slice has issued every open and close that
+the ACK port took before the append. While such a word waits behind a configuration
+response that a stalled South port holds, the appends of its slice wait too, and
+``app_ready`` can fall.
 
 The transmit framer must keep taking ``seg_`` beats while ``app_valid`` waits for
 ``app_ready``. An append waits for an ACK, the ACK can wait for the slice's search

@@ -10,9 +10,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Hold scan shift on, because this mode times the chains and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
@@ -38,7 +35,8 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Budget every port alike at half the shift period
+# Budget every port alike at half the shift period. scan_en is left free, so that its
+# switch between the last shift edge and capture is timed to every SE pin and clock gate.
 set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 2500 [all_outputs]

@@ -137,3 +137,13 @@ period-report:
 	  PERIOD_SDC=$(PERIOD_SDC) PERIOD_OUT=$(FLOW_BUILD)/period/classes.rpt \
 	  $(call run_layout,period_report,period/period_report)
 	@grep -E "^(period|class):" $(FLOW_BUILD)/period/classes.rpt
+
+# Time scan_en to every SE pin and clock gate test enable in the shift mode, at SS and
+# FF on the final layout's extraction, and print the tree's delay and the worst slack
+.PHONY: scan-enable-report
+scan-enable-report: $(FLOW_BUILD)/final/bromo_rte.spef
+	@mkdir -p $(FLOW_BUILD)/reports
+	@for corner in ss ff; do \
+	  CORNER=$$corner CORNER_PARASITICS=$< $(call run_layout,scan_enable_report,scan_enable_$$corner) || exit 1; \
+	  grep -E "^scan_enable:" $(FLOW_BUILD)/scan_enable_$$corner.log; \
+	done

@@ -53,7 +53,8 @@
       "+test=stalls",
       "+test=digests",
       "+test=edges",
-      "+test=appends"
+      "+test=appends",
+      "+test=search"
     ]
   },
   "spec": "doc/interface.rst",

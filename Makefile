@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
-SIGNOFF_CONFIG := signoff/bromo_rte-1.3.toml
+SIGNOFF_CONFIG := signoff/bromo_rte-1.4.toml
 BUILD := build
 
 # Release 1.2 is built from its own commit, in a folder of its own. That commit's flow
@@ -37,8 +37,8 @@ help:
 	@echo "make clock-report DB=...   insertion and skew per sink group at SS and FF"
 	@echo "make check-cells DB=...    SLVT share, hold buffer area, utilization and outline"
 	@echo "make cts|route|eco|final   the layout flow on to the GDS and the timing at SS and FF; eco repairs what routing left"
-	@echo "make handoff           release 1.3: every hand-off view of the final layout, with its manifest, and its pins against release 1.2's"
-	@echo "make signoff           release 1.3: the own checks of the final layout, then its whole sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
+	@echo "make handoff           release 1.4: every hand-off view of the final layout, with its manifest, and its pins against release 1.2's"
+	@echo "make signoff           release 1.4: the own checks of the final layout, then its whole sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
 	@echo "make releases          releases 1.0, 1.1 and 1.2: their layouts, rebuilt from their commits, held to their SHA-256"
 	@echo "make signoff-1.0|1.1|1.2, handoff-1.0|1.1|1.2   sign-off or hand-off views of an earlier release, from its commit"
 	@echo "make period-before     release 1.2's final layout timed at 640 ps, its failing setup ends by class"
@@ -122,7 +122,7 @@ handoff-views: $(FLOW_HANDOFF)
 	@ls -l $(FLOW_HANDOFF_DIR)
 
 # Write the hand-off views, then hold the abstract's pins to release 1.2's, whose views
-# are built from its commit, so that release 1.3 drops in where release 1.2 stood
+# are built from its commit, so that release 1.4 drops in where release 1.2 stood
 handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-pins
@@ -162,7 +162,7 @@ signoff-1.2: releases
 handoff-1.2: releases
 	@$(RELEASE_MAKE) handoff
 
-# Write release 1.2's pin places, which the pin stage of release 1.3 takes, from its
+# Write release 1.2's pin places, which the pin stage of release 1.4 takes, from its
 # final DEF
 pin-places: releases
 	@python3 scripts/pin_places.py $(RELEASE_1_2_DEF) flow/pin_places.tcl --release 1.2

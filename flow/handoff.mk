@@ -1,7 +1,7 @@
 # Bromo-RTE hand-off views
 
 FLOW_HANDOFF_DIR := $(FLOW_BUILD)/handoff
-FLOW_RELEASE := 1.3
+FLOW_RELEASE := 1.4
 FLOW_HANDOFF_CHECKS := $(FLOW_BUILD)/handoff_checks
 FLOW_HANDOFF_CORNERS := ss tt ff
 FLOW_HANDOFF_MODES := func shift

@@ -1,7 +1,7 @@
-# Bromo-RTE release 1.3 sign-off configuration: the 1.5625 GHz speed grade (640 ps)
+# Bromo-RTE release 1.4 sign-off configuration: the 1.5625 GHz speed grade (640 ps)
 
 include = "signoff/bromo_rte.limits.toml"
-name = "bromo_rte-1.3"
+name = "bromo_rte-1.4"
 design = "design.json"
 
 # The layout's build folder; -D layout=FOLDER judges another layout by these files
@@ -13,11 +13,11 @@ synth = "$layout/synth/bromo_rte.v"
 def = "$layout/final/bromo_rte.def"
 gds = "$layout/final/bromo_rte.gds"
 
-# Release 1.3 is a new layout from synthesis at 640 ps, a drop-in replacement for release 1.2
+# Release 1.4 is a new layout from synthesis at 640 ps, a drop-in replacement for release 1.2
 [frozen]
 start = "build/release-1.2/build/bromo_rte/final/bromo_rte.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.3 must fit where release 1.2 stands at the top: same outline, pins and pin order; logic and placement are left out because release 1.3 is synthesized and laid out again at 640 ps, and the proof of equivalence with the RTL stands for its logic"
+reason = "release 1.4 must fit where release 1.2 stands at the top: same outline, pins and pin order; logic and placement are left out because release 1.4 is synthesized and laid out again at 640 ps, and the proof of equivalence with the RTL stands for its logic"
 
 # The speed grade's clock and the hold margin, at every corner and in both modes
 [[goal]]

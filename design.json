@@ -52,7 +52,8 @@
       "+test=config",
       "+test=stalls",
       "+test=digests",
-      "+test=edges"
+      "+test=edges",
+      "+test=meets"
     ]
   },
   "spec": "doc/interface.rst",

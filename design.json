@@ -54,7 +54,8 @@
       "+test=digests",
       "+test=edges",
       "+test=appends",
-      "+test=search"
+      "+test=search",
+      "+test=meets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -507,7 +507,7 @@ separate queues. The engine keeps the order of each slice's ACKs and of each sli
 appends, but not the order between the three kinds, although ACKs and configuration
 words share a port. An ACK and an append of one connection are processed in either order
 unless the append's slice operation has ended before the ACK reaches the West port,
-which takes 10 cycles from the append's transfer when its slice is idle. The outcome of
+which takes 9 cycles from the append's transfer when its slice is idle. The outcome of
 each order is defined below. In the same way, send a connection's first append or ACK
 only after the response to its open.
 

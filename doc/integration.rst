@@ -143,18 +143,18 @@ are the delay outside the block, counted from the mean register arrival, with a
 minimum of 0. They are the same for both speed grades, so the share inside, the period
 less the budget and the setup uncertainty, is 38 ps smaller at 640 ps.
 
-=========  ============  ================  ================  ======
-Interface  Budget (ps)   Inside at 640 ps  Inside at 678 ps  Edge
-=========  ============  ================  ================  ======
-``ack_``   340           280               318               west
-``app_``   270           350               388               west
-``dreq_``  305           315               353               north
-``drsp_``  305           315               353               north
-``seg_``   270           350               388               east
-``cpl_``   370           250               288               south
-``rst_n``  370           250               288               south
-``scan_``  370           250               288               south
-=========  ============  ================  ================  ======
+=========================  ===========  ================  ================  =====
+Interface                  Budget (ps)  Inside at 640 ps  Inside at 678 ps  Edge
+=========================  ===========  ================  ================  =====
+``ack_``                   340          280               318               west
+``app_``                   270          350               388               west
+``dreq_``                  305          315               353               north
+``drsp_``                  305          315               353               north
+``seg_``                   270          350               388               east
+``cpl_``                   370          250               288               south
+``rst_n``                  370          250               288               south
+``scan_in``, ``scan_out``  370          250               288               south
+=========================  ===========  ================  ================  =====
 
 In shift mode every port has 2.5 ns. The budgets hold for inputs driven at least as
 strongly as ``BUFx4_ASAP7_75t_R`` and outputs loaded with at most 5 fF, which is what
@@ -179,6 +179,13 @@ Scan
 
 The block has 32 scan chains, each ``scan_in`` pin beside its ``scan_out`` pin on the
 south edge. Shift runs at 200 MHz with ``scan_en`` high, which opens every clock gate.
+``scan_en`` is timed in the shift mode only, against the 200 MHz clock: your scan
+controller must settle it within 2.5 ns of the mean clock arrival of the last shift
+edge, and the capture edge must follow that edge by at least 5 ns. Its tree inside the
+block takes 354 to 564 ps at SS and 192 to 299 ps at FF (release 1.4, make
+scan-enable-report), and the shift mode leaves +1,720 ps of setup at SS and +157 ps of
+hold at FF on it. The Liberty views are written in the functional mode, where ``scan_en`` is
+held at 0, so they have no arc for it.
 The chains invert, because the kit's scan flip-flops have only an inverted output. The
 scan outputs are tied low in the RTL, so an RTL simulation of the top sees 0 on them.
 

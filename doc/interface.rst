@@ -71,7 +71,7 @@ Port               Dir     Bits   Contents                                      
 ``cpl_valid``      out     1      completion word valid                         370 ps
 ``cpl_ready``      in      1      target controller takes the word              370 ps
 ``cpl_data``       out     64     completion, configuration response or error   370 ps
-``scan_en``        in      1      scan shift enable, 0 in functional mode       370 ps
+``scan_en``        in      1      scan shift enable, 0 in functional mode       2.5 ns
 ``scan_in``        in      32     scan chain inputs                             370 ps
 ``scan_out``       out     32     scan chain outputs (0 in the RTL)             370 ps
 =================  ======  =====  ============================================  ==========
@@ -82,16 +82,23 @@ so the share left inside the block for the wire, buffers and logic to or from it
 register is the period less the budget and the 20 ps setup uncertainty. In scan shift
 (200 MHz) every port has 2.5 ns.
 
-====================  ===========  ==============================  ======================================
-Ports                 Budget (ps)  Inside at 640 ps (release 1.3)  Inside at 678 ps (releases 1.0 to 1.2)
-====================  ===========  ==============================  ======================================
-``ack_``              340          280                             318
-``app_``              270          350                             388
-``dreq_``, ``drsp_``  305          315                             353
-``seg_``              270          350                             388
-``cpl_``              370          250                             288
-``rst_n``, ``scan_``  370          250                             288
-====================  ===========  ==============================  ======================================
+``scan_en`` is held at 0 in functional mode and is timed only in scan shift, where it
+may switch. It must settle at the pin within 2.5 ns of the mean clock arrival of the
+last shift edge, and capture must come at least one shift period (5 ns) after that edge.
+Inside the block the scan enable tree takes 354 to 564 ps at SS, and at least 192 ps at
+FF, to reach the 26,785 SE pins and the 134 clock gate test enables (release 1.4).
+
+=========================  ===========  ====================================  ======================================
+Ports                      Budget (ps)  Inside at 640 ps (releases 1.3, 1.4)  Inside at 678 ps (releases 1.0 to 1.2)
+=========================  ===========  ====================================  ======================================
+``ack_``                   340          280                                   318
+``app_``                   270          350                                   388
+``dreq_``, ``drsp_``       305          315                                   353
+``seg_``                   270          350                                   388
+``cpl_``                   370          250                                   288
+``rst_n``                  370          250                                   288
+``scan_in``, ``scan_out``  370          250                                   288
+=========================  ===========  ====================================  ======================================
 
 Word layouts
 ------------

@@ -846,3 +846,27 @@ folder.
      - 65.2%
      - 22,213
      - signoff13: passed in 32 min 11 s on a machine with no other runs; final DEF ce44ac4c
+   * - function-7
+     - 9afd54c, RTL with the six function mends, twelve bench runs
+     - sign-off --only lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function7: all passed; 100% of lines and branches, 28 of 30 and 18 of 20 mutants; thirteen new cases each fail on 703c777
+   * - layout-14-1
+     - 40ed2b9 (clean clone, empty build)
+     - final
+     - 140,957
+     - +7.7
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 64.7%
+     - 21,765
+     - layout14: release 1.4, final DEF 943d336d; scan_en tree 354 to 564 ps at SS

@@ -511,8 +511,10 @@ Order of requests that meet
 
 ACKs, appends, and opens and closes reach a slice by separate paths and wait there in
 separate queues. The engine keeps the order of each slice's ACKs and of each slice's
-appends, but not the order between the three kinds, although ACKs and configuration
-words share a port. An ACK and an append of one connection are processed in either order
+appends. It processes an open or close after every ACK of its slice taken before it,
+and an append after every open or close of its slice taken before it. No other order
+between the three kinds is kept, although ACKs and configuration words share a port.
+An ACK and an append of one connection are processed in either order
 unless the append's slice operation has ended before the ACK reaches the West port,
 which takes 9 cycles from the append's transfer when its slice is idle. The outcome of
 each order is defined below. In the same way, send a connection's first append or ACK

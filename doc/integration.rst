@@ -2,23 +2,22 @@ Bromo-RTE integration notes
 ===========================
 
 Each NIC holds two Bromo-RTE blocks, one per 400GbE port. A block is one flat hard
-macro, ``bromo_rte``, in ASAP7, 326.538 by 252.180 um. Release 1.3 is timed at
-1.5625 GHz (640 ps) at SS 0.63 V 100 C, the speed grade at which the resend builder's
-32 bytes a cycle make the port's 400 Gb/s; releases 1.0 to 1.2 are timed at 1.475 GHz
-(678 ps). It is built with two slices and serves connections 0 to 511. The port
-behaviour is specified in the Bromo-RTE interface page, and the block's construction in
-the Bromo-RTE plan.
+macro, ``bromo_rte``, in ASAP7, 326.538 by 252.180 um. Releases 1.3 and 1.4 are timed
+at 1.5625 GHz (640 ps) at SS 0.63 V 100 C, the speed grade at which the resend
+builder's 32 bytes a cycle make the port's 400 Gb/s; releases 1.0 to 1.2 are timed at
+1.475 GHz (678 ps). It is built with two slices and serves connections 0 to 511. The
+port behaviour is specified in the Bromo-RTE interface page, and the block's
+construction in the Bromo-RTE plan.
 
-These notes describe release 1.3, the layout of commit eba0bcd (layout-13-5), signed
-off by run full-7. It has the same function, per-cycle throughput, outline, pins and
-pin order as release 1.2 (sign-off's frozen check against release 1.2's final DEF) and
-the same abstract pins (compared pin by pin with release 1.2's LEF), so it drops in
-where release 1.2 stands, at the faster clock. Release 1.3 also meets 678 ps: timed
-against 678 ps, its worst setup slack at SS is +51.5 ps with no failing end (run
-period-2), and hold does not depend on the period. What changed inside is the netlist, synthesized again at 640 ps, the
-thresholds (SLVT is free to repair, 10.5% of the cells), the port buffers, the hold
-padding and the spare islands' places. Release 1.2 (commit f1ecb71, runs full-6 and
-release-4) stays the release signed off under the release bars until release 1.3's
+These notes describe release 1.4, the layout of commit 40ed2b9 (layout-14-1). Its
+whole sign-off at commit 8e7731c (run full-8) passed every check that finished, but was
+stopped before the last ones, so it has no verdict yet. It mends six faults of release 1.3 at the ports
+(release note, Release 1.4) and times ``scan_en`` in the shift mode. It has the same
+per-cycle throughput, outline, pins and pin order as releases 1.2 and 1.3 (sign-off's
+frozen check against release 1.2's final DEF), so it drops in where they stand.
+Replace release 1.3 with it: release 1.3 can send a completion before a resend that
+still reads the command's buffer. Release 1.2 (commit f1ecb71, runs full-6 and
+release-4) stays the release signed off under the release bars until release 1.4's
 release run has passed. Releases 1.1 (commit c98fe8e) and 1.0 (commit 4044275) stay
 available, and ``make releases`` rebuilds all three earlier releases bit for bit.
 
@@ -111,23 +110,22 @@ Clock
 
 The block has one clock, ``clk``, and nothing asynchronous. Its pin is on the south
 edge at the southwest corner, where you tap the NIC clock spine. The same pin carries
-the functional clock, 1.5625 GHz for release 1.3, and the 200 MHz shift clock. The
+the functional clock, 1.5625 GHz for releases 1.3 and 1.4, and the 200 MHz shift clock. The
 block's constraints assume 20 ps of setup and 10 ps of hold uncertainty, and 5% early
 and late derates.
 
 The block contains its own tree from the pin to every flip-flop and memory clock pin.
 At the top you treat ``clk`` as one sink whose insertion is the block's mean register
 arrival, and you balance the spine so that the registers next to each port see their
-clock at that time. The figures below are from release 1.3's final layout layout-13-5
-and its whole sign-off (run full-7).
+clock at that time. The figures below are from release 1.4's final layout layout-14-1.
 
 ================================================  ===================  ===================  ===========
 Figure                                            SS                   FF                   Run
 ================================================  ===================  ===================  ===========
-insertion from the pin to every sink              319.6 to 362.2 ps    214.2 to 244.3 ps    layout-13-5
-skew with the memory clock pins as sinks          42.6 ps              30.0 ps              layout-13-5
-mean register arrival (budget reference)          319.4 ps             214.8 ps             full-7
-largest gap of a port register from that mean     16.0 ps              8.1 ps               full-7
+insertion from the pin to every sink              331.2 to 366.7 ps    220.2 to 247.8 ps    layout-14-1
+skew with the memory clock pins as sinks          35.5 ps              27.6 ps              layout-14-1
+mean register arrival (budget reference)          not yet measured                          full-8
+largest gap of a port register from that mean     not yet measured                          full-8
 ================================================  ===================  ===================  ===========
 
 The insertion and skew come from the project's clock report, which reads the late
@@ -135,8 +133,11 @@ arrival at every flip-flop and memory clock pin, here on sign-off's extraction. 
 mean register arrival is sign-off's. It is taken midway between the early and the late
 arrival, over the flip-flops alone. The limits are 380 ps of insertion at every corner
 and 60 ps of skew, and the plan keeps every port register within 30 ps of the mean.
-Release 1.3's mean arrival is 3.8 ps earlier at SS and 2.9 ps earlier at FF than release 1.2's, so a spine balanced for
-release 1.2 needs that change.
+Sign-off's clocks check, which gives the mean arrival and the port registers' gaps, was
+not reached in run full-8. For release 1.3 it read 319.4 ps at SS and 214.8 ps at FF,
+with port registers within 16.0 and 8.1 ps of that mean. Release 1.4's insertion
+differs from release 1.3's, so take its mean arrival from its own sign-off before you
+balance the spine.
 
 Every data input enters a port register and every output leaves one. The budgets below
 are the delay outside the block, counted from the mean register arrival, with a
@@ -158,8 +159,8 @@ Interface                  Budget (ps)  Inside at 640 ps  Inside at 678 ps  Edge
 
 In shift mode every port has 2.5 ns. The budgets hold for inputs driven at least as
 strongly as ``BUFx4_ASAP7_75t_R`` and outputs loaded with at most 5 fF, which is what
-sign-off assumed. At 640 ps the worst inputs keep about 14 ps of setup inside their
-share (West ACK and scan inputs, run full-7), so the budgets leave you no slack to
+sign-off assumed. At 640 ps the worst inputs keep about 9 ps of setup inside their
+share (scan inputs and ``cpl_ready``, run full-8), so the budgets leave you no slack to
 borrow: a neighbour that needs more than its budget must be met by a later clock at
 the top, not by the block.
 
@@ -199,15 +200,16 @@ The abstract gives each strap as a port shape of its pin.
 =============================================  =================  ======
 Figure                                         Value              Run
 =============================================  =================  ======
-power on the workload at 640 ps, TT            249.3 mW           full-7
-memories' share of that power                  201.7 mW           full-7
-leakage at TT                                  3.20 mW            full-7
-static IR drop in the block, VDD               1.14%              full-7
-static IR drop in the block, VSS               1.01%              full-7
+power on the workload at 640 ps, TT            248.7 mW           full-8
+memories' share of that power                  201.8 mW           full-8
+leakage at TT                                  3.25 mW            full-8
+static IR drop in the block, VDD               1.14%              full-8
+static IR drop in the block, VSS               1.01%              full-8
 =============================================  =================  ======
 
-The figures are of release 1.3's final layout. Release 1.2 drew 241.2 mW on the same
-workload at 678 ps (run full-6). The sign-off configuration adds 5 mW for each 256x128
+The figures are of release 1.4's final layout, summed from sign-off's power table of
+run full-8. Release 1.3 drew 249.3 mW (run full-7), and release 1.2 drew 241.2 mW on the
+same workload at 678 ps (run full-6). The sign-off configuration adds 5 mW for each 256x128
 macro and 3 mW for each 256x64 macro to what the memories' Liberty states, 106 mW for
 the 22 macros, so the power and the drop are estimates. The drop was computed with
 ideal supplies at every M9 strap, against the specification's limit of 3% per rail at
@@ -217,17 +219,19 @@ what the block leaves, about 1.9% on VDD and 2.0% on VSS.
 Timing margin
 -------------
 
-Release 1.3 keeps its own margin, from its own flow. Sign-off's timing of its final
-layout (run full-7) leaves +13.56 ps of setup slack at SS at 640 ps, on a West ACK input
-into its port register, and +11.06 ps of hold slack at FF. Both modes and all three
+Release 1.4 keeps its own margin, from its own flow. Sign-off's timing of its final
+layout (run full-8) leaves +8.9 ps of setup slack at SS at 640 ps, on a scan input into
+the first flop of its chain, and +11.0 ps of hold slack at FF. Both modes and all three
 corners meet the goal of 10 ps of hold. The flow pads hold to 11 ps and not further,
 because on the input paths each ps of hold at FF costs about 1.8 ps of setup at SS. On
 this kit flat timing at the top has read a block's internal hold 4 to 6 ps worse than
 the block alone, so a flat chip run can show the block's worst internal hold paths at
 about +5 to +7 ps, and no repair inside the block should be needed. Keep at least 6 ps
 of hold margin at the top on every path through the block's ports, and time the block
-by its netlist and SPEF or by its Liberty view, which agree within 0.5 ps at SS
-(run handoff-5).
+by its netlist and SPEF or by its Liberty view, which agree within 0.9 ps at SS
+(run handoff-6).
+
+Release 1.3 kept +13.56 ps of setup at 640 ps and +11.06 ps of hold (run full-7).
 
 Release 1.2 kept +13.96 ps of setup at 678 ps and +13.74 ps of hold (run full-6).
 
@@ -247,7 +251,7 @@ corners in one session the fast view takes the slow corner's clock to output.
 Spare cells
 -----------
 
-Release 1.3 carries 25 islands of spare cells, so that a logic fix inside the block can
+Release 1.4 carries 25 islands of spare cells, so that a logic fix inside the block can
 be made by a metal-only change. They are laid out by the placement flow, as in release
 1.2, not added after routing as in release 1.1. Each island is about 3 um across and holds the cells
 below, all regular-Vt, with every gate input on the island's own low tie
@@ -317,12 +321,12 @@ inside them. The chip's memory layouts must be merged under those names.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.3 from a clean checkout into
+``make handoff`` builds every view of release 1.4 from a clean checkout into
 ``build/bromo_rte/handoff``, running the layout flow first where it has not run, then
 builds release 1.2's views from its commit and compares the two abstracts pin by pin.
 ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` build the views of
 the earlier releases in ``build/release-1.2``. None of the views is committed. The
-functional SDC of release 1.3 gives the 640 ps clock.
+functional SDC of release 1.4 gives the 640 ps clock.
 
 ============  =========================  ================================================
 View          File                       Contents and use
@@ -359,7 +363,7 @@ manifest      ``manifest.txt``           every view with its corner or mode and 
 
 The kit has one set of RC rules, so the extraction has one RC corner, and the three
 SPEF files differ only by the corner in whose session they were written. The SPEF of
-releases 1.1 to 1.3 is extracted as sign-off extracts, with the kit's via resistances,
+releases 1.1 to 1.4 is extracted as sign-off extracts, with the kit's via resistances,
 so flat timing with it reads what sign-off reads. Release 1.0's SPEF came from the
 layout tool's own extraction, which reads the worst paths 6 to 7 ps better. The Liberty
 views therefore differ only in the cells' timing. Before it writes the manifest,
@@ -368,5 +372,8 @@ memories' views and the netlist, and fails on any message that reading it gives.
 also loads the abstract with the three timing views and fails unless their pins match.
 Then it reads each Liberty view back into timing under a top that holds one instance
 of the block, and times the routed netlist flat with that corner's SPEF, both with the
-block's functional constraints. For release 1.3 (run handoff-5) every interface's worst setup through the view lies within 0.5 ps of flat timing at SS, 1.4 ps at TT and 2.0 ps at FF, and its worst hold within 0.4 ps. The tables are in the run record of release 1.3's hand-off views. The
+block's functional constraints. For release 1.4 (run handoff-6) every interface's
+worst setup through the view lies within 0.8 ps of flat timing at SS, 0.5 ps at TT and
+0.4 ps at FF, and its worst hold within 1.1 ps. The tables are in the run record of
+release 1.4's hand-off views. The
 abstract's 1,331 pins, supplies included, equal release 1.2's, shape for shape.

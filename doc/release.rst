@@ -7,8 +7,72 @@ outstanding PDU records for each connection, resends the whole PDU that holds th
 missing byte of each hole from host memory with fresh CRC32C digests, and releases a
 command's completion once the peer has acknowledged the data digest of its last PDU.
 The block is the flat ASAP7 block ``bromo_rte``, built with two slices for 512
-connections and 22 SRAM macros. Release 1.3 runs at 1.5625 GHz (640 ps) at SS 0.63 V
-100 C, and releases 1.0 to 1.2 at 1.475 GHz (678 ps).
+connections and 22 SRAM macros. Releases 1.3 and 1.4 run at 1.5625 GHz (640 ps) at SS
+0.63 V 100 C, and releases 1.0 to 1.2 at 1.475 GHz (678 ps).
+
+Release 1.4
+-----------
+
+Release 1.4 mends six faults of release 1.3 at the ports and times the scan enable. It
+keeps release 1.3's 640 ps grade, per-cycle throughput, outline, pins and pin order,
+so it drops in where releases 1.2 and 1.3 stand. Replace release 1.3 with it: a target
+controller that frees a command's buffer when its completion arrives can free one that
+a resend of release 1.3 still reads. What changed:
+
+- A completion or close response leaves South only after every resend that its slice
+  queued before it has left East. Release 1.3 let held holes of a younger ACK count as
+  searched for older holes still in compare.
+- A hole that the search picks before its check takes its own held bit. In release 1.3
+  a later operation's check could replace it while the search stalled, which gave a
+  second fetch inside the hold-off or none at all.
+- The append port has one register, and ``app_ready`` follows the queue of the slice
+  that its word is for. In release 1.3 appends of a slice with room could wait in the
+  shared port and dispatch registers behind appends of a full slice.
+- An append taken after a close of its connection is dropped and counted in
+  DROP_CLOSED_APPEND, or stored in the connection that a following open sets up. In
+  release 1.3 one taken a cycle after the close could be stored and then discarded
+  without a count.
+- Each counter's error word names the connection of its own event. In release 1.3 the
+  slice passed one connection a cycle for all its counters.
+- An open or close issues only after the ACKs of its slice taken before it. In release
+  1.3 an older ACK could be applied to the connection that an open had just set up.
+- ``scan_en`` is timed in the ``shift`` mode, with its 2.5 ns budget at 200 MHz.
+  Release 1.3 held it by case analysis in both modes, so no path from it was timed.
+
+The interface specification and the integration notes give the rules that a reader
+had to guess before, and four statements that were untrue are corrected. The layout is
+release 1.3's flow run once on the mended RTL (run layout-14-1), and the whole
+sign-off of ``signoff/bromo_rte-1.4.toml`` (run full-8) passed the 23 checks that
+finished, among them frozen, lvs, drc, gatesim, power, ir, slack and corners, with
+setup +8.9 ps at SS and hold +11.0 ps at FF. It was stopped during the ``shift`` mode's
+constraint audit, before clocks, routing, goals and record, so release 1.4 has no
+SIGNOFF PASS yet.
+
+==========================================  ===================  ===================
+Figure                                      Release 1.3          Release 1.4
+==========================================  ===================  ===================
+clock at SS                                 640 ps               640 ps
+setup slack at SS (sign-off)                +13.56 ps            +8.9 ps
+hold slack at FF (sign-off)                 +11.06 ps            +11.0 ps
+``scan_en`` in shift                        not timed            timed, +1,721 ps
+synthesized cells                           118,856              116,933
+placed and routed cells, spares included    145,955              140,957
+SLVT share of the cells                     10.46%               13.22%
+hold buffers, share of cell area            4.15%                3.66%
+clock insertion at SS (own clock report)    319.6 to 362.2 ps    331.2 to 366.7 ps
+clock skew with the memories at SS          42.6 ps              35.5 ps
+power on the workload, TT (estimate)        249.3 mW             248.7 mW
+static IR drop, VDD and VSS (estimate)      1.14% and 1.01%      1.14% and 1.01%
+bench runs, coverage of lines               9, 99.85%            12, 100%
+router violations                           0                    0
+==========================================  ===================  ===================
+
+What was not run or is estimated: release 1.4's release bars; the memories' insides and
+their typical-only timing; DRC beyond the sampled windows; LVS beyond tracing;
+crossings in the ``shift`` mode. The power of release 1.4 is summed from sign-off's power
+table, since the run did not reach its record. Release 1.4's hand-off views are built
+by ``make handoff`` (run handoff-6), each Liberty view read back against flat timing,
+and the abstract's pins equal release 1.2's.
 
 Release 1.3
 -----------

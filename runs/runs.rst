@@ -870,3 +870,39 @@ folder.
      - 64.7%
      - 21,765
      - layout14: release 1.4, final DEF 943d336d; scan_en tree 354 to 564 ps at SS
+   * - early-8
+     - 858f2e3, layout-14-1's placed DEF
+     - sign-off --early
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF PARTIAL: lock, placement, exceptions, constrained and sdc passed with scan_en free in the shift mode
+   * - full-8
+     - 8e7731c (clean clone), layout-14-1
+     - whole sign-off with --record, stopped before its end
+     - 140,957
+     - +8.9
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 on 172 of 858 windows
+     - 64.7%
+     - 21,765
+     - signoff14: 23 checks passed, then stopped in the shift mode's constraint audit; no verdict, no rows recorded
+   * - handoff-6
+     - layout-14-1
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff14: 16 views of release 1.4, Liberty within 1.1 ps of flat timing, pins equal release 1.2's

@@ -6,13 +6,13 @@ connection, resends the whole PDU that holds the first missing byte of each hole
 host memory with fresh CRC32C digests, and releases a command's completion once the
 peer has acknowledged the data digest of its last PDU. The block is one flat level,
 `bromo_rte`, in ASAP7, built with `NUM_SLICES = 2`: 512 connections in two slices of
-256, with 22 SRAM macros. Release 1.3 runs at 1.5625 GHz (640 ps) at SS 0.63 V 100 C,
-where the resend builder's 32 bytes a cycle make the 400 Gb/s of the port; releases
-1.0 to 1.2 run at 1.475 GHz (678 ps).
+256, with 22 SRAM macros. Releases 1.3 and 1.4 run at 1.5625 GHz (640 ps) at SS 0.63 V
+100 C, where the resend builder's 32 bytes a cycle make the 400 Gb/s of the port;
+releases 1.0 to 1.2 run at 1.475 GHz (678 ps).
 
-![release 1.3's final layout by unit: slices, resend builder and arbiter, West ingress, South egress, clock tree, spare islands](runs/units.png)
+![release 1.4's final layout by unit: slices, resend builder and arbiter, West ingress, South egress, clock tree, spare islands](runs/units.png)
 
-The picture shows release 1.3's final layout (layout-13-4): the 22 SRAM macros in two
+The picture shows release 1.4's final layout (layout-14-1): the 22 SRAM macros in two
 stripes, the cells shaded by unit, the clock cells as red dots, the clock wires in
 white and the 25 spare islands framed in magenta. It is drawn by
 `scripts/unit_picture.py` from the final DEF. The routed layout, drawn by
@@ -26,39 +26,60 @@ Both rules were added after the RTL freeze (record
 
 ## Sign-off and release
 
-**Release 1.3, the 640 ps grade, the layout of commit eba0bcd.** Release 1.3 has the
-same function, per-cycle throughput, outline, pins and pin order as release 1.2, so it
-drops in where release 1.2 stands, at the faster clock (records
-[grade13](runs/grade13.rst) and [signoff13](runs/signoff13.rst)). It is synthesized and
-laid out again at 640 ps. Timed at 640 ps, release 1.2's layout failed 2,197 ends at
-SS with a WNS of -24.0 ps (run period-1). The new flow lets repair use SLVT and buffer
-in SLVT only, sizes each input's port buffer to its wire, takes SLVT cells with slack
-to spare back to LVT before detailed routing, pads hold to 11 ps in its ECO stage, and
-keeps the spare islands out of every channel between macro columns (design review R42
-and R45 to R56, in `doc/design_review.rst`). No RTL changed.
+**Release 1.4, the layout of commit 40ed2b9, sign-off not finished.** Release
+1.4 is release 1.3's 640 ps grade with six faults at the ports mended and the scan
+enable timed. Its outline, pins and pin order are those of releases 1.2 and 1.3, and
+its per-cycle throughput is unchanged, so it drops in where they stand. The mends
+(record [function7](runs/function7.rst)):
 
-`make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of commit eba0bcd
-with an empty build folder (run full-7, record [signoff13](runs/signoff13.rst))
-built the layout from synthesis (final DEF SHA-256 ce44ac4c, the same as layout-13-5's),
-rebuilt releases 1.0, 1.1 and 1.2 from their commits bit for bit, ran the project's own
-checks and ran the whole sign-off of `signoff/bromo_rte-1.3.toml` with SIGNOFF PASS in
-both modes: 29 checks passed, antenna, rebuilt, levels, faults and record had nothing
-to judge, the goals of 640 ps and 10 ps of hold were met (setup +13.56 ps at SS, hold
-+11.06 ps at FF), the frozen check kept pins, pin order and outline against release
-1.2's final DEF with 0 changes, record wrote its 17 figures into `runs/signoff.csv`,
-and `signoff/pending` is empty. The sign-off took 2 h 9 min. The release bars
-(`signoff run signoff/bromo_rte-1.3.toml --release`) have not been run yet, so release
-1.2 stays the release signed off under them. `make handoff` (run handoff-5, record
-[handoff13](runs/handoff13.rst)) built every hand-off view of release 1.3, read each
-Liberty view back within 2.0 ps of flat timing, and found the abstract's 1,331 pins
-equal to release 1.2's. The commits after eba0bcd change no input of the layout or of
-sign-off, only documents, run records and the order of CI's own checks. CI on a clean
-clone of commit a18a2fc with an empty HOME, on a machine with no other runs (run
-ci-12), passed `make ci` in 32 min 11 s, over the 30 minutes that CI should take: the
-flow reached its final timing in 20 minutes, and the own checks and proofs, one after
-another, took 12 more. The clock report's corners and the two proofs now run side by
-side, which saved about 2 minutes when run alone; a whole CI run with that change has
-not been timed.
+- a completion waits until every hole that entered its slice's search before it has
+  been searched, in entry order, so it never leaves South ahead of a resend queued
+  before it;
+- a hole picked before its check takes its held bit once, from its own ACK's check;
+- the append port has one register, and `app_ready` follows the queue of the slice
+  that its word is for, so an append of a slice with room never waits behind a full
+  slice;
+- an append taken after a close of its connection waits in its slice until the close
+  has issued, so it is dropped and counted as closed, or stored in a new connection;
+- each counter's error word carries the connection of its own event;
+- an open or close issues only after the ACKs of its slice taken before it, so an old
+  ACK never reaches the connection that an open sets up.
+
+Each mend has cases in the bench runs `search`, `appends` and `meets`, and each case
+failed on release 1.3's RTL (commit 703c777) and passes on release 1.4's. The `shift`
+mode now leaves `scan_en` free, so sign-off times it to every SE pin and clock gate at
+the 200 MHz shift clock with its 2.5 ns budget; `make scan-enable-report` gives its
+tree (354 to 564 ps at SS) and slack. The layout (run layout-14-1, record
+[layout14](runs/layout14.rst)) is release 1.3's flow run once on the mended RTL.
+
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of commit 8e7731c
+(run full-8, record [signoff14](runs/signoff14.rst)) used the layout that layout-14-1
+had built there from an empty build folder (final DEF SHA-256 943d336d; synthesis ran
+again for the new bench list in `design.json` and wrote the same netlist), held
+releases 1.0, 1.1 and 1.2, which `make releases` had rebuilt from their commits in
+that clone, to their SHA-256, ran the project's own checks, which all passed, and started the whole sign-off of
+`signoff/bromo_rte-1.4.toml`. Every one of its checks that finished passed: 23 in both
+modes (lock, size, design, structure, bench, coverage, equiv, mutants, frozen, lvs,
+rtl, gatesim, grid, crossings, drc, power, macros, placement, ir, electrical,
+parasitics, slack and corners), with setup +8.9 ps at SS and hold +11.0 ps at FF, the
+worst of both modes and three corners, and 0 changes to pins, pin order and outline
+against release 1.2's final DEF. The run had not finished when it had to be stopped:
+sign-off was auditing the `shift` mode's constraints for its sdc, constrained and
+exceptions checks (the `func` mode's audit alone took an hour), and clocks, routing,
+levels, goals, faults and record had not printed. **Release 1.4 therefore has no
+SIGNOFF PASS yet**, and `runs/signoff.csv` has no rows for it. Sign-off's early run on
+the placed DEF (run early-8) passed sdc, constrained and exceptions with the new
+`shift` constraints. The release bars have not been run on release 1.4. `make handoff`
+(run handoff-6, record [handoff14](runs/handoff14.rst)) built every hand-off view of
+release 1.4, read each Liberty view back within 1.1 ps of flat timing, and found the
+abstract's 1,331 pins equal to release 1.2's. The commits after 8e7731c change no
+input of the layout or of sign-off, only documents and run records.
+
+**Release 1.3, commit eba0bcd.** The 640 ps grade of release 1.2's function, signed
+off by `make signoff` (run full-7, record [signoff13](runs/signoff13.rst)), with its
+hand-off views from run handoff-5 (record [handoff13](runs/handoff13.rst)). Its
+release bars were not run. It has the six faults that release 1.4 mends and leaves
+`scan_en` untimed, so release 1.4 replaces it once release 1.4 is signed off.
 
 **Release 1.2, commit f1ecb71.** A new layout of release 1.0's netlist at 678 ps,
 signed off by `make signoff` at commit f1ecb71 (run full-6, record
@@ -80,93 +101,81 @@ layout there with that commit's scripts, and runs that commit's own rule for the
 earlier releases, which checks out commit c98fe8e in `build/release-1.2/build/release-1.1`
 and rebuilds release 1.0's layout and release 1.1's margin ECO there. It fails unless
 all three final DEFs have their released SHA-256 (release 1.0 4c62932b, release 1.1
-f58e7108, release 1.2 3edc24f5); full-7 did so from scratch. `make signoff-1.2` and `make handoff-1.2`
+f58e7108, release 1.2 3edc24f5); in full-8's clone they were rebuilt from an empty build folder. `make signoff-1.2` and `make handoff-1.2`
 run release 1.2's own sign-off and hand-off targets in its checkout, and `make
 signoff-1.0`, `signoff-1.1`, `handoff-1.0` and `handoff-1.1` those of the earlier
-releases, through release 1.2's rules. CI builds only release 1.3.
+releases, through release 1.2's rules. Release 1.3 is rebuilt by checking out commit
+eba0bcd, and CI builds only release 1.4.
 
 ## Targets and measured results
 
 Figures come from the runs named in the table; the run table and records are in
-[runs/](runs/runs.rst). `full-7` is the whole sign-off of release 1.3's final layout
-`layout-13-5` (final DEF SHA-256 ce44ac4c), made by `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of commit eba0bcd with an empty build folder. `layout-13-5` also names
-the flow's reports and the project's own checks of that layout, which full-7 repeated
-on the same DEF. Release 1.2's figures are from full-6 and layout-12-2. Figures that
-rest on the memories' typical-only timing view are estimates.
+[runs/](runs/runs.rst). `full-8` is the whole sign-off of release 1.4's final layout
+`layout-14-1` (final DEF SHA-256 943d336d), made by `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of commit 8e7731c. `layout-14-1` also names the flow's reports and the
+project's own checks of that layout, which full-8 repeated on the same DEF, and
+`function-7` the function checks of the mended RTL. Release 1.3's figures are from
+full-7 and layout-13-5. Figures that rest on the memories' typical-only timing view are
+estimates.
 
-| target | limit | release 1.3 | run | release 1.2 (full-6, layout-12-2) |
+| target | limit | release 1.4 | run | release 1.3 (full-7, layout-13-5) |
 |---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS | PASS, 29 checks; release bars not yet run | full-7 | PASS, 29 checks; under the release bars PASS, 30 checks |
-| clock at SS 0.63 V 100 C | 640 ps (678 ps for 1.2) | setup slack +13.56 ps (sign-off, worst of both modes and three corners); +51.5 ps against 678 ps (run period-2) | full-7 | +13.96 ps at 678 ps |
-| hold | goal: hold slack of 10 ps | hold slack +11.06 ps at FF (sign-off, worst of both modes and three corners) | full-7 | +13.74 ps |
-| cells | about 80,000 (106,000 at two slices) | 118,856 synthesized at 640 ps, 145,955 placed and routed, spares included | full-7 | 118,514 and 142,952 |
+| sign-off verdict, both modes | SIGNOFF PASS | not reached: 23 checks passed, then the run was stopped in the `shift` mode's constraint audit, before clocks, routing, goals and record | full-8 | PASS, 29 checks; release bars not run |
+| clock at SS 0.63 V 100 C | 640 ps | setup slack +8.9 ps (sign-off, worst of both modes and three corners) | full-8 | +13.56 ps |
+| hold | goal: hold slack of 10 ps | hold slack +11.0 ps at FF (sign-off, worst of both modes and three corners) | full-8 | +11.06 ps |
+| `scan_en` in shift, 200 MHz | 2.5 ns outside | timed; tree 354 to 564 ps at SS, 192 to 299 ps at FF; +1,721 ps of setup (sign-off), +157 ps of hold at FF (own report) | full-8, layout-14-1 | not timed |
+| cells | about 80,000 (106,000 at two slices) | 116,933 synthesized at 640 ps, 140,957 placed and routed, spares included | layout-14-1 | 118,856 and 145,955 |
 | connections, macros | 1,024 and 44 planned | 512 and 22 (two slices) | synth_slice_count | the same |
-| utilization | 63% at the start | 65.2% routed, with macros and taps | layout-13-5 | 65.0% |
-| cell area | none stated | 22,212 um2 of standard cells, 29,494 um2 of macros | full-7 | 21,997 um2 |
-| outline, pins, pin order | as release 1.2 | die 326.538 x 252.180 um (82,346 um2); frozen check passed with 0 changes against release 1.2's final DEF | full-7 | as release 1.1 |
-| static IR drop per rail | 3% | 1.14% VDD, 1.01% VSS (estimate) | full-7 | 1.10% VDD, 0.97% VSS |
-| power, workload | none stated | 249.3 mW at TT at 640 ps (estimate) | full-7 | 241.2 mW at 678 ps |
-| SLVT cells | at most 25% | 10.46% (15,260 of 145,955) | layout-13-5 | 1.23% |
-| clock insertion | at most 380 ps | 319.6 to 362.2 ps at SS, 214.2 to 244.3 ps at FF (own clock report, sign-off's extraction) | layout-13-5 | 331.6 to 364.0 ps and 220.6 to 252.1 ps |
-| clock skew with memories | within 60 ps | 42.6 ps at SS, 30.0 ps at FF (own clock report); 41.5 ps among registers (sign-off) | layout-13-5, full-7 | 32.4 and 31.5 ps; 28.8 ps |
-| port registers against the mean arrival | within 30 ps | 16.0 ps at SS, 8.1 ps at FF | full-7 | 12.9 ps at SS, 8.3 ps at FF |
-| hold buffers | under 7% of cell area | 10,794 cells, 4.15%, none RVT (own cell check) | layout-13-5 | 7,036 cells, 2.70% |
-| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows | layout-13-5, full-7 | 0, 0 |
-| South port region | beside the `cpl_` pins | 496 cells, all within 15 um of the core edge (own floorplan check) | layout-13-5 | 444 cells |
-| spare cells | islands about every 50 um, none in a macro channel | 25 islands of 14 cells, flops on the scan chains, none between macro columns | layout-13-5 | 25 islands, six in the middle channels |
-| `ack_per_cycle` | at least 1.0 | 1.0 | full-7 | 1.0 |
-| `slice_ack_per_cycle` | at least 0.5 | 0.506 | full-7 | 0.506 |
-| `holes_per_cycle` | at least 1.0 | 1.0 | full-7 | 1.0 |
-| `resend_bytes_per_cycle` | at least 32 | 32 | full-7 | 32 |
-| `ack_to_resend_cycles` | at most 16 | 14 | full-7 | 14 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | full-7 | 28 of 30, 18 of 20 |
-| coverage | 90% of lines and branches | 99.85% of lines, 99.56% of branches | full-7 | 99.85% and 99.56% |
-
-### Release 1.2 and release 1.3
-
-Release 1.2 at 678 ps against release 1.3 at 640 ps, each with the run behind it.
-
-| figure | release 1.2 | run | release 1.3 | run |
-|---|---|---|---|---|
-| setup slack at SS, worst of both modes and corners | +13.96 ps at 678 ps | full-6 | +13.56 ps at 640 ps | full-7 |
-| hold slack at FF, worst of both modes and corners | +13.74 ps | full-6 | +11.06 ps | full-7 |
-| WNS and TNS at 640 ps at SS before the work | -24.0 ps, -24.48 ns (2,197 of 56,877 ends) | period-1 | +13.56 ps, 0 | full-7 |
-| clock insertion at SS and FF | 331.6 to 364.0 ps, 220.6 to 252.1 ps | layout-12-2 | 319.6 to 362.2 ps, 214.2 to 244.3 ps | layout-13-5 |
-| clock skew at SS and FF, memories as sinks | 32.4 ps, 31.5 ps | layout-12-2 | 42.6 ps, 30.0 ps | layout-13-5 |
-| SLVT share | 1.23% | layout-12-2 | 10.46% | layout-13-5 |
-| leakage at TT (estimate) | 3.00 mW | full-6 | 3.20 mW | full-7 |
-| hold buffers | 7,036 cells, 2.70% of cell area | layout-12-2 | 10,794 cells, 4.15% | layout-13-5 |
-| power on the workload at TT (estimate) | 241.2 mW at 678 ps | full-6 | 249.3 mW at 640 ps | full-7 |
-| static IR drop, VDD and VSS (estimate) | 1.10%, 0.97% | full-6 | 1.14%, 1.01% | full-7 |
-| cells placed and routed, and wire | 142,952 cells, 1.554 m | full-6 | 145,955 cells, 1.555 m | layout-13-5, full-7 |
-| worst setup paths | West ACK inputs (`ack_data[208]`, `[124]`, `[121]`) at +14.0 ps, bound by four RVT hold buffers ahead of their port buffers | full-6 | West ACK inputs (`ack_data[289]`, `[99]`) into their port registers and `scan_in[23]` into its chain at +13.6 to +13.7 ps, bound by their hold padding | full-7 |
-| worst hold paths | a memory enable in slice 1 and two scan shift paths at +13.7 to +14.0 ps | full-6 | three register paths in the slices (`sack_low_capture[108]` to `sack_low_copy[106]` and two more) at +11.1 ps in both modes, padded to the ECO stage's 11 ps | full-7 |
+| utilization | 63% at the start | 64.7% routed, with macros and taps | layout-14-1 | 65.2% |
+| cell area | none stated | 21,765 um2 of standard cells and 385 um2 of taps (own cell check), 29,494 um2 of macros | layout-14-1 | 22,212 um2 |
+| outline, pins, pin order | as release 1.2 | die 326.538 x 252.180 um (82,346 um2); frozen check passed with 0 changes against release 1.2's final DEF | full-8 | the same |
+| static IR drop per rail | 3% | 1.14% VDD, 1.01% VSS (estimate) | full-8 | 1.14% VDD, 1.01% VSS |
+| power, workload | none stated | 248.7 mW at TT at 640 ps (estimate; summed from sign-off's power table with the 106 mW that its configuration adds for the memories) | full-8 | 249.3 mW at TT |
+| SLVT cells | at most 25% | 13.22% (18,628 of 140,957) | layout-14-1 | 10.46% |
+| clock insertion | at most 380 ps | 331.2 to 366.7 ps at SS, 220.2 to 247.8 ps at FF (own clock report, sign-off's extraction) | layout-14-1 | 319.6 to 362.2 ps and 214.2 to 244.3 ps |
+| clock skew with memories | within 60 ps | 35.5 ps at SS, 27.6 ps at FF (own clock report); sign-off's clocks check not reached | layout-14-1 | 42.6 and 30.0 ps; 41.5 ps |
+| port registers against the mean arrival | within 30 ps | not measured: sign-off's clocks check not reached | full-8 | 16.0 ps at SS, 8.1 ps at FF |
+| hold buffers | under 7% of cell area | 9,133 cells, 3.66%, none RVT (own cell check) | layout-14-1 | 10,794 cells, 4.15% |
+| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows | layout-14-1, full-8 | 0, 0 |
+| South port region | beside the `cpl_` pins | 497 cells, all within 15 um of the core edge (own floorplan check) | layout-14-1 | 496 cells |
+| spare cells | islands about every 50 um, none in a macro channel | 25 islands of 14 cells, flops on the scan chains, none between macro columns | layout-14-1 | the same |
+| `ack_per_cycle` | at least 1.0 | 1.0 | full-8 | 1.0 |
+| `slice_ack_per_cycle` | at least 0.5 | 0.506 | full-8 | 0.506 |
+| `holes_per_cycle` | at least 1.0 | 1.0 | full-8 | 1.0 |
+| `resend_bytes_per_cycle` | at least 32 | 32 | full-8 | 32 |
+| `ack_to_resend_cycles` | at most 16 | 14 | full-8 | 14 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | full-8 | 28 of 30, 18 of 20 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | full-8 | 99.85% and 99.56% |
+| bench runs | at most 12, under 40 s together | 12 runs | function-7 | 9 runs |
 
 ## What was not run or is estimated
 
-- Release 1.3's release bars (`signoff run signoff/bromo_rte-1.3.toml --release`) have
-  not been run yet. Release 1.2 stays the release signed off under the release bars.
-- CI took 32 min 11 s on a machine with no other runs (run ci-12), over its 30 minutes.
-  The clock report's corners and the two proofs now run side by side, and a whole CI
-  run with that change has not been timed. Running the other own checks side by side
-  needs stage stamps that two make processes can refresh at once, which the flow's are
-  not: a trial failed on them.
-- Release 1.3 keeps +11.1 ps of hold at FF in the flow's reading, 1 ps over the goal,
+- Release 1.4's whole sign-off (run full-8) was stopped before its last checks (sdc,
+  constrained and exceptions of the `shift` mode's audit, clocks, routing, levels,
+  goals, faults and record), so it has no verdict; the 23 checks that finished passed.
+  Its release bars (`signoff run signoff/bromo_rte-1.4.toml --release`) have not been
+  run. Release 1.2 stays the release signed off under the release bars.
+- The new bench cases check the completion fence per connection, while the interface's
+  fence is per slice, and the held-bit cases reached the old fault at one of the six
+  queue depths they sweep (record function7).
+- The Liberty views are written in the functional mode, where `scan_en` is held at 0,
+  so they have no arc for it; its timing is given as a budget and tree delay in the
+  interface specification.
+- CI on a clean clone passed in 27 min 28 s with release 1.3, before the three new
+  bench runs, which add to the time of the mutant and coverage checks. A whole CI run
+  with them has not been timed. Running the own checks side by side needs stage stamps
+  that two make processes can refresh at once, which the flow's are not.
+- Release 1.4 keeps +11.0 ps of hold at FF in the flow's reading, 1 ps over the goal,
   because on the input paths each ps of hold at FF costs about 1.8 ps of setup at SS.
   Flat timing at the top has read a block's internal hold 4 to 6 ps worse on this kit
   (integration notes, Timing margin).
-- The worst setup paths are West ACK and scan inputs. Their minimum input delay of 0
+- The worst setup paths are `cpl_ready` and scan inputs. Their minimum input delay of 0
   counts from the mean clock arrival, so their hold padding sets what setup keeps. A
-  registered `cpl_ready` was planned as the next lever and was not needed.
-- Clock skew at SS is 42.6 ps against 32.4 ps in release 1.2, within the 60 ps
-  limit, and the cause of the rise was not traced.
-- On layout-13-5 routing read 19.5 ps worse on the extracted wires than on the global
-  routes after repair (+6.6 against -12.9 ps), and the ECO stage made it up. On
-  layout-13-4 routing repair joined logic to two input nets beside their port buffers,
-  and the ECO stage put an SLVT buffer back on each. The route stage prints what the
-  incremental global route leaves to reroute, but does not fail on it; detailed routing
-  must end with no violation.
+  registered `cpl_ready` was planned as the next lever and was not made.
+- Routing read 19.1 ps worse on the extracted wires than on the global routes after
+  repair (+5.8 against -11.0 ps) on layout-14-1, as on layout-13-5, and the ECO stage
+  made it up. The route stage prints what the incremental global route leaves to
+  reroute, but does not fail on it; detailed routing must end with no violation.
 - The chains ordered by the clock tree take twice the wire of chains ordered by place.
 - The memories have only a typical timing view, which sign-off derates by 10%. The
   slack of every path at a memory, the power and the IR drop rest on it and are
@@ -174,12 +183,12 @@ Release 1.2 at 678 ps against release 1.3 at 640 ps, each with the run behind it
   ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
   no device is extracted. Sign-off's DRC deck ran on 172 of the die's 858 windows. The
   `shift` mode is not searched for crossings, and glitch power is left out.
-- Four mutants survive, with the bars met. Two (12, 14) change only the round-robin
-  order between slices, which the interface leaves free, and two of the control draw
-  change nothing the interface defines: 95 sets the merge register through reset,
-  which only swaps the two search buffers, and 101 lets an open or close issue a turn
-  early. These reasons come from reading the RTL and the specification, and no proof
-  of them was run.
+- Four mutants survive, with the bars met, at the same four places as in release 1.3.
+  Two (13, 15) change only the round-robin order between slices, which the interface
+  leaves free, and two of the control draw change nothing the interface defines: 96
+  sets the merge register through reset, which only swaps the two search buffers, and
+  103 lets an open or close issue a turn early. These reasons come from reading the
+  RTL and the specification, and no proof of them was run.
 - The design has two slices (512 connections, 22 macros) against the four of the first
   plan, because four slices synthesized to 213,138 cells (record synth_slice_count).
 - The hold-off repeats a lost resend only on an ACK checked after the hold-off, so the
@@ -208,7 +217,7 @@ through the scan chains of the placed and routed netlists, checks the routed clo
 tree and cell mix, and proves the synthesized and routed netlists equal to the RTL. It
 fails on a router DRC violation, an overflow, negative setup at 640 ps at SS or hold at
 FF under 10 ps after the ECO stage, and on any own check that misses without a row in
-`signoff/pending`. CI builds only release 1.3; `make releases` rebuilds releases 1.0 to
+`signoff/pending`. CI builds only release 1.4; `make releases` rebuilds releases 1.0 to
 1.2, and `make signoff` runs it first. Other targets:
 
 | target | what it does |
@@ -221,15 +230,16 @@ FF under 10 ps after the ECO stage, and on any own check that misses without a r
 | `make early` | sign-off's early checks on the placed DEF |
 | `make check-floorplan`, `make check-floorplan-routed` | floorplan and scan targets of the placed or the final layout |
 | `make equiv-synth`, `make equiv-routed` | the synthesized or routed netlist against the RTL |
-| `make signoff` | release 1.3: the own checks of the final layout, then the whole sign-off of `signoff/bromo_rte-1.3.toml` (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`) |
-| `make handoff` | release 1.3: every hand-off view with its manifest, each Liberty view read back against flat timing, and the abstract's pins against release 1.2's (integration notes, Hand-off views) |
+| `make signoff` | release 1.4: the own checks of the final layout, then the whole sign-off of `signoff/bromo_rte-1.4.toml` (`SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv`) |
+| `make scan-enable-report` | `scan_en` timed in the shift mode to every SE pin and clock gate at SS and FF, its tree's delay and worst slack |
+| `make handoff` | release 1.4: every hand-off view with its manifest, each Liberty view read back against flat timing, and the abstract's pins against release 1.2's (integration notes, Hand-off views) |
 | `make releases` | releases 1.0, 1.1 and 1.2 rebuilt from their commits and held to their SHA-256 |
 | `make signoff-1.2`, `handoff-1.2`, `signoff-1.1`, `handoff-1.1`, `signoff-1.0`, `handoff-1.0` | the earlier releases' sign-off and hand-off views, in release 1.2's checkout |
 | `make period-before` | release 1.2's final layout timed at 640 ps, its failing setup ends sorted by class |
 | `make pin-places` | `flow/pin_places.tcl` written again from release 1.2's final DEF |
 
 The project needs the `signoff` command, which is the project's sign-off: only its
-SIGNOFF PASS signs the design off, and `signoff run signoff/bromo_rte-1.3.toml
+SIGNOFF PASS signs the design off, and `signoff run signoff/bromo_rte-1.4.toml
 --release` applies the release bars. The project's own checks (floorplan, four-state
 reset, scan shift, clock report per sink group, cell mix, the stale append and wrap
 simulations) cover only what it does not measure. The synthesis, layout, simulation and
@@ -250,7 +260,7 @@ module, and the ASAP7 kit is read from `$FLOW_HOME`.
 | `flow/` | layout scripts: setup, floorplan, macros, pins, power grid, regions, spares, scan, placement, clock tree, routing, ECO, extraction, final, hand-off, reports |
 | `tools/` | synthesis script and the make rules that name the tools, equivalence included |
 | `scripts/` | the floorplan check, the clock report, the cell-mix check, the hand-off checks, the abstract pin comparison, the pin places of release 1.2 and the picture by unit |
-| `signoff/` | sign-off configuration of release 1.3, locked limits and the list of open items |
+| `signoff/` | sign-off configuration of release 1.4, locked limits and the list of open items |
 | `doc/` | the plan, the interface specification, integration notes with the hand-off views, design review, models, release note |
 | `runs/` | the run table, run records and the layout pictures |
 

@@ -906,3 +906,27 @@ folder.
      - 
      - 
      - handoff14: 16 views of release 1.4, Liberty within 1.1 ps of flat timing, pins equal release 1.2's
+   * - ci-13
+     - 1796c52 (clean clone, empty HOME)
+     - .ci/run, make ci
+     - 140,957
+     - +7.7
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 64.7%
+     - 21,765
+     - signoff14: passed in 28 min 36 s beside run full-9's single-thread timing; final DEF 943d336d
+   * - function-8
+     - 45482a5
+     - sign-off's function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function8: the bench holds South words to the slice's fence; bench, coverage 100%/100%, mutants 28/30 and 18/20, gatesim passed

@@ -155,16 +155,18 @@ estimates.
   goals, faults and record), so it has no verdict; the 23 checks that finished passed.
   Its release bars (`signoff run signoff/bromo_rte-1.4.toml --release`) have not been
   run. Release 1.2 stays the release signed off under the release bars.
-- The new bench cases check the completion fence per connection, while the interface's
-  fence is per slice, and the held-bit cases reached the old fault at one of the six
-  queue depths they sweep (record function7).
+- The held-bit cases reached the old fault at one of the six queue depths they sweep
+  (record function7). The bench holds each completion to its slice's fence since commit
+  45482a5, which run function-8 checked with the function and gate-level checks alone;
+  an optional resend that the engine makes is not held to the fence (record function8).
 - The Liberty views are written in the functional mode, where `scan_en` is held at 0,
   so they have no arc for it; its timing is given as a budget and tree delay in the
   interface specification.
-- CI on a clean clone passed in 27 min 28 s with release 1.3, before the three new
-  bench runs, which add to the time of the mutant and coverage checks. A whole CI run
-  with them has not been timed. Running the own checks side by side needs stage stamps
-  that two make processes can refresh at once, which the flow's are not.
+- CI on a clean clone of commit 1796c52 with an empty HOME (run ci-13) passed in 28 min
+  36 s on this machine, beside run full-9's single-thread timing. The CI of the same
+  commit on the landing host took 4,567 s, and why was not found. Running the own checks
+  side by side needs stage stamps that two make processes can refresh at once, which
+  the flow's are not.
 - Release 1.4 keeps +11.0 ps of hold at FF in the flow's reading, 1 ps over the goal,
   because on the input paths each ps of hold at FF costs about 1.8 ps of setup at SS.
   Flat timing at the top has read a block's internal hold 4 to 6 ps worse on this kit

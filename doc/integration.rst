@@ -9,14 +9,13 @@ builder's 32 bytes a cycle make the port's 400 Gb/s; releases 1.0 to 1.2 are tim
 port behaviour is specified in the Bromo-RTE interface page, and the block's
 construction in the Bromo-RTE plan.
 
-These notes describe release 1.4, the layout of commit 40ed2b9 (layout-14-1). Its
-whole sign-off at commit 8e7731c (run full-8) passed every check that finished, but was
-stopped before the last ones, so it has no verdict yet. It mends six faults of release 1.3 at the ports
-(release note, Release 1.4) and times ``scan_en`` in the shift mode. It has the same
-per-cycle throughput, outline, pins and pin order as releases 1.2 and 1.3 (sign-off's
-frozen check against release 1.2's final DEF), so it drops in where they stand.
-Replace release 1.3 with it: release 1.3 can send a completion before a resend that
-still reads the command's buffer. Release 1.2 (commit f1ecb71, runs full-6 and
+These notes describe release 1.4, the layout of commit 40ed2b9 (layout-14-1), signed off
+by its whole sign-off at commit 1796c52 (run full-9). It mends six faults of release 1.3
+at the ports (release note, Release 1.4) and times ``scan_en`` in the shift mode. It has
+the same per-cycle throughput, outline, pins and pin order as releases 1.2 and 1.3
+(sign-off's frozen check against release 1.2's final DEF), so it drops in where they
+stand. Replace release 1.3 with it: release 1.3 can send a completion before a resend
+that still reads the command's buffer. Release 1.2 (commit f1ecb71, runs full-6 and
 release-4) stays the release signed off under the release bars until release 1.4's
 release run has passed. Releases 1.1 (commit c98fe8e) and 1.0 (commit 4044275) stay
 available, and ``make releases`` rebuilds all three earlier releases bit for bit.
@@ -124,8 +123,8 @@ Figure                                            SS                   FF       
 ================================================  ===================  ===================  ===========
 insertion from the pin to every sink              331.2 to 366.7 ps    220.2 to 247.8 ps    layout-14-1
 skew with the memory clock pins as sinks          35.5 ps              27.6 ps              layout-14-1
-mean register arrival (budget reference)          not yet measured                          full-8
-largest gap of a port register from that mean     not yet measured                          full-8
+mean register arrival (budget reference)          321.0 ps             216.5 ps             full-9
+largest gap of a port register from that mean     12.4 ps              10.4 ps              full-9
 ================================================  ===================  ===================  ===========
 
 The insertion and skew come from the project's clock report, which reads the late
@@ -133,11 +132,10 @@ arrival at every flip-flop and memory clock pin, here on sign-off's extraction. 
 mean register arrival is sign-off's. It is taken midway between the early and the late
 arrival, over the flip-flops alone. The limits are 380 ps of insertion at every corner
 and 60 ps of skew, and the plan keeps every port register within 30 ps of the mean.
-Sign-off's clocks check, which gives the mean arrival and the port registers' gaps, was
-not reached in run full-8. For release 1.3 it read 319.4 ps at SS and 214.8 ps at FF,
-with port registers within 16.0 and 8.1 ps of that mean. Release 1.4's insertion
-differs from release 1.3's, so take its mean arrival from its own sign-off before you
-balance the spine.
+Sign-off's clocks check held all 1,877 port registers within 32 ps of the mean at
+every corner, and read the mean at 251.8 ps at TT. Release 1.3's mean was 319.4 ps at
+SS and 214.8 ps at FF, so a spine balanced for release 1.3 sees release 1.4's
+registers 1.6 ps later at SS and 1.7 ps later at FF.
 
 Every data input enters a port register and every output leaves one. The budgets below
 are the delay outside the block, counted from the mean register arrival, with a
@@ -160,7 +158,7 @@ Interface                  Budget (ps)  Inside at 640 ps  Inside at 678 ps  Edge
 In shift mode every port has 2.5 ns. The budgets hold for inputs driven at least as
 strongly as ``BUFx4_ASAP7_75t_R`` and outputs loaded with at most 5 fF, which is what
 sign-off assumed. At 640 ps the worst inputs keep about 9 ps of setup inside their
-share (scan inputs and ``cpl_ready``, run full-8), so the budgets leave you no slack to
+share (scan inputs and ``cpl_ready``, run full-9), so the budgets leave you no slack to
 borrow: a neighbour that needs more than its budget must be met by a later clock at
 the top, not by the block.
 
@@ -200,15 +198,15 @@ The abstract gives each strap as a port shape of its pin.
 =============================================  =================  ======
 Figure                                         Value              Run
 =============================================  =================  ======
-power on the workload at 640 ps, TT            248.7 mW           full-8
-memories' share of that power                  201.8 mW           full-8
-leakage at TT                                  3.25 mW            full-8
-static IR drop in the block, VDD               1.14%              full-8
-static IR drop in the block, VSS               1.01%              full-8
+power on the workload at 640 ps, TT            248.7 mW           full-9
+memories' share of that power                  201.8 mW           full-9
+leakage at TT                                  3.25 mW            full-9
+static IR drop in the block, VDD               1.14%              full-9
+static IR drop in the block, VSS               1.01%              full-9
 =============================================  =================  ======
 
-The figures are of release 1.4's final layout, summed from sign-off's power table of
-run full-8. Release 1.3 drew 249.3 mW (run full-7), and release 1.2 drew 241.2 mW on the
+The figures are of release 1.4's final layout, from sign-off's power and IR checks of
+run full-9. Release 1.3 drew 249.3 mW (run full-7), and release 1.2 drew 241.2 mW on the
 same workload at 678 ps (run full-6). The sign-off configuration adds 5 mW for each 256x128
 macro and 3 mW for each 256x64 macro to what the memories' Liberty states, 106 mW for
 the 22 macros, so the power and the drop are estimates. The drop was computed with
@@ -220,7 +218,7 @@ Timing margin
 -------------
 
 Release 1.4 keeps its own margin, from its own flow. Sign-off's timing of its final
-layout (run full-8) leaves +8.9 ps of setup slack at SS at 640 ps, on a scan input into
+layout (run full-9) leaves +8.9 ps of setup slack at SS at 640 ps, on a scan input into
 the first flop of its chain, and +11.0 ps of hold slack at FF. Both modes and all three
 corners meet the goal of 10 ps of hold. The flow pads hold to 11 ps and not further,
 because on the input paths each ps of hold at FF costs about 1.8 ps of setup at SS. On

@@ -42,18 +42,19 @@ a resend of release 1.3 still reads. What changed:
 The interface specification and the integration notes give the rules that a reader
 had to guess before, and four statements that were untrue are corrected. The layout is
 release 1.3's flow run once on the mended RTL (run layout-14-1), and the whole
-sign-off of ``signoff/bromo_rte-1.4.toml`` (run full-8) passed the 23 checks that
-finished, among them frozen, lvs, drc, gatesim, power, ir, slack and corners, with
-setup +8.9 ps at SS and hold +11.0 ps at FF. It was stopped during the ``shift`` mode's
-constraint audit, before clocks, routing, goals and record, so release 1.4 has no
-SIGNOFF PASS yet.
+sign-off of ``signoff/bromo_rte-1.4.toml`` at commit 1796c52 (run full-9) ended in
+SIGNOFF PASS with 29 checks in both modes, setup +8.9 ps at SS and hold +11.0 ps at
+FF, and 0 changes to pins, pin order and outline against release 1.2.
 
 ==========================================  ===================  ===================
 Figure                                      Release 1.3          Release 1.4
 ==========================================  ===================  ===================
 clock at SS                                 640 ps               640 ps
+sign-off verdict                            SIGNOFF PASS         SIGNOFF PASS
 setup slack at SS (sign-off)                +13.56 ps            +8.9 ps
 hold slack at FF (sign-off)                 +11.06 ps            +11.0 ps
+mean register arrival at SS (sign-off)      319.4 ps             321.0 ps
+port registers from that mean at SS         16.0 ps              12.4 ps
 ``scan_en`` in shift                        not timed            timed, +1,721 ps
 synthesized cells                           118,856              116,933
 placed and routed cells, spares included    145,955              140,957
@@ -69,8 +70,7 @@ router violations                           0                    0
 
 What was not run or is estimated: release 1.4's release bars; the memories' insides and
 their typical-only timing; DRC beyond the sampled windows; LVS beyond tracing;
-crossings in the ``shift`` mode. The power of release 1.4 is summed from sign-off's power
-table, since the run did not reach its record. Release 1.4's hand-off views are built
+crossings in the ``shift`` mode. Release 1.4's hand-off views are built
 by ``make handoff`` (run handoff-6), each Liberty view read back against flat timing,
 and the abstract's pins equal release 1.2's.
 

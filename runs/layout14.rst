@@ -7,7 +7,8 @@ release 1.3's, unchanged: synthesis at 640 ps, SLVT free to repair, pins placed 
 release 1.2's final DEF, the ECO stage padding hold to 11 ps. The sign-off run full-8
 took the same layout at commit 8e7731c, whose changes since 40ed2b9 reach synthesis
 only through the bench's list of runs in ``design.json``: synthesis ran again, wrote
-the same netlist, and no later stage ran.
+the same netlist, and no later stage ran. Run full-9 built the layout again from an
+empty build folder at commit 1796c52, and it came out with the same final DEF.
 
 Synthesis gave 26,760 registers against 26,919 for the RTL of commit 703c777 (release 1.3):
 the append port lost its two-entry register slice and its dispatch register,

@@ -906,6 +906,18 @@ folder.
      - 
      - 
      - handoff14: 16 views of release 1.4, Liberty within 1.1 ps of flat timing, pins equal release 1.2's
+   * - full-9
+     - 1796c52 (clean clone, empty build)
+     - make signoff, whole sign-off
+     - 140,957
+     - +8.9
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 on 172 of 858 windows
+     - 64.7%
+     - 21,765
+     - signoff14: SIGNOFF PASS, 29 checks in both modes; releases 1.0 to 1.2 bit for bit; final DEF 943d336d; 17 figures recorded
    * - ci-13
      - 1796c52 (clean clone, empty HOME)
      - .ci/run, make ci

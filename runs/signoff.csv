@@ -50,6 +50,23 @@ bromo_rte-1.3,setup_slack_ns,0.013557
 bromo_rte-1.3,synth_cells,118856
 bromo_rte-1.3,timed_endpoints,114854
 bromo_rte-1.3,wire_length_um,1.55456e+06
+bromo_rte-1.4,bench_ack_per_cycle,1
+bromo_rte-1.4,bench_ack_to_resend_cycles,14
+bromo_rte-1.4,bench_holes_per_cycle,1
+bromo_rte-1.4,bench_resend_bytes_per_cycle,32
+bromo_rte-1.4,bench_slice_ack_per_cycle,0.506
+bromo_rte-1.4,cell_area_um2,21764.6
+bromo_rte-1.4,core_area_um2,79865
+bromo_rte-1.4,die_area_um2,82346.4
+bromo_rte-1.4,excepted_endpoints,0
+bromo_rte-1.4,exceptions,1
+bromo_rte-1.4,hold_slack_ns,0.011042
+bromo_rte-1.4,period_ns,0.64
+bromo_rte-1.4,power_mw,248.673
+bromo_rte-1.4,setup_slack_ns,0.00893
+bromo_rte-1.4,synth_cells,116911
+bromo_rte-1.4,timed_endpoints,141129
+bromo_rte-1.4,wire_length_um,1.52646e+06
 bromo_rte-margin,bench_ack_per_cycle,1
 bromo_rte-margin,bench_ack_to_resend_cycles,14
 bromo_rte-margin,bench_holes_per_cycle,1

@@ -1,13 +1,11 @@
 Whole sign-off of release 1.4
 =============================
 
-Run full-8 was ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone of
-commit 8e7731c. In that clone ``make releases THREADS=8`` had first rebuilt releases
-1.0, 1.1 and 1.2 from their commits into an empty build folder, bit for bit, and
-``make final THREADS=8`` at commit 40ed2b9 had built release 1.4's layout (run
-layout-14-1). The commits between 40ed2b9 and 8e7731c changed ``design.json`` (the
-bench's runs), so make ran synthesis again; it wrote the same netlist, and no later
-stage ran. The final DEF is 943d336d.
+Run full-9 was ``make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone
+of commit 1796c52 with an empty build folder, on a machine with no other runs for its
+first 45 minutes. Make built release 1.4's layout, which came out as layout-14-1 again
+(final DEF 943d336d), and beside it ``make releases`` rebuilt releases 1.0, 1.1 and 1.2
+from their commits, bit for bit:
 
 .. code-block:: text
 
@@ -15,38 +13,36 @@ stage ran. The final DEF is 943d336d.
    releases: release 1.1 final DEF rebuilt bit for bit, SHA-256 f58e71085d678b321af40a5e0dd2f8defe2b4e7bc057dd1e82182ad0043982c0
    releases: release 1.2 final DEF rebuilt bit for bit, SHA-256 3edc24f595fc6edede269cad2faf2c37143ad4f70f546c3ac326594f07ca4ae7
 
-It then ran the project's own checks of the final layout and the whole ``signoff run
-signoff/bromo_rte-1.4.toml -j 8`` in both modes (``func`` and ``shift``). The run did
-not finish. After 3 hours 45 minutes it had passed 23 checks and was auditing the
-``shift`` mode's constraints, one port after another in a single process, for the sdc,
-constrained and exceptions checks; the ``func`` mode's audit had taken an hour alone.
-Clocks, routing, levels, goals, faults and record had not printed, and the run was
-stopped there, so release 1.4 has no verdict and
-``runs/signoff.csv`` no rows for it. Full-7 took 2 hours 9 minutes in all on release
-1.3; this run shared the machine with other runs for its first half.
+It then ran the project's own checks of the final layout, which all passed, and the
+whole ``signoff run signoff/bromo_rte-1.4.toml -j 8 --record`` in both modes
+(``func`` and ``shift``). The sign-off took 2 hours 26 minutes, and the whole make 3
+hours 8 minutes. Short bench runs shared its first ten minutes, and runs ci-13 and
+function-8 shared the machine while sign-off timed the modes, one thread at a time. The
+verdict:
 
 .. code-block:: text
 
-   PASS  frozen       3 of 3 items passed, 999 s
-   PASS  lvs          7 of 7 items passed, 1734 s
-   PASS  gatesim      24 of 24 items passed, 2209 s
-   PASS  drc          3 of 3 items passed, 3395 s
-   PASS  power        3 of 3 items passed, 3778 s
-   PASS  ir           2 of 2 items passed, 6924 s
-   PASS  electrical   13 of 13 items passed, 7603 s
-   PASS  slack        36 of 36 items passed, 7630 s
-   PASS  corners      11 of 11 items passed, 7630 s
+   PASS  clocks       10 of 10 items passed, 7099 s
+   PASS  constrained  19 of 19 items passed, 7099 s
+   PASS  sdc          20 of 20 items passed, 7100 s
+   PASS  routing      5 of 5 items passed, 8732 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bromo_rte-1.4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The 23 checks that passed are lock, size, design, structure, bench, coverage, equiv,
-mutants, frozen, lvs, rtl, gatesim, grid, crossings, drc, power, macros, placement, ir,
-electrical, parasitics, slack and corners; antenna and rebuilt had nothing to judge.
-Sign-off's early run on the placed DEF (run early-8) passed sdc, constrained and
-exceptions in both modes with the new ``shift`` constraints, but that run times ideal
-clocks and does not stand in for the final audit.
+The 29 checks are lock, size, design, structure, bench, coverage, equiv, mutants,
+frozen, lvs, rtl, gatesim, grid, crossings, drc, power, macros, placement, ir,
+electrical, parasitics, slack, corners, sdc, constrained, exceptions, clocks, routing
+and goals. The frozen check found 0 changes to the pins, the pin order and the outline
+against release 1.2's final DEF, and ``signoff/pending`` was empty. The 17 figures of
+release 1.4 are now in ``runs/signoff.csv``.
 
-The frozen check found 0 changes to the pins, the pin order and the outline against
-release 1.2's final DEF. ``signoff/pending`` was empty. The release bars have not been
-run on release 1.4. The whole sign-off must be run again to reach a verdict.
+The constraint audit, which stopped run full-8, took 33 minutes for the ``shift`` mode
+and about as long for the ``func`` mode here. Full-8 (commit 8e7731c, same final DEF)
+had passed 23 checks with the same figures before it was stopped in that audit after 3
+hours 45 minutes, while other runs shared the machine; it has no verdict.
 
 Own checks
 ----------
@@ -70,20 +66,24 @@ equivalence            pass       the final netlist equal to the RTL in 73 s
 Sign-off figures
 ----------------
 
-=====================================  ==========================================
-Figure                                 Value
-=====================================  ==========================================
-setup slack, worst of modes, corners   +8.9 ps, func at SS (TT +77.8, FF +113.1)
-hold slack, worst of modes, corners    +11.0 ps, func and shift at FF (TT +17.2)
-scan_en in the shift mode              +1,721 ps of setup at SS, to a clock gate
-power on the workload, TT (estimate)   248.7 mW summed from the power table, 201.8 mW
-                                       of it in the memories
-leakage at TT (estimate)               3.25 mW
-synthesized cells, routed cells        116,933 and 140,957
-static IR drop (estimate)              1.14% VDD, 1.01% VSS
-DRC                                    0 violations on 172 of 858 windows
-mutants, coverage                      28 of 30 and 18 of 20; 100% and 100%
-=====================================  ==========================================
+=========================================  ==========================================
+Figure                                     Value
+=========================================  ==========================================
+setup slack, worst of modes, corners       +8.9 ps, func at SS (TT +77.8, FF +113.1)
+hold slack, worst of modes, corners        +11.0 ps, func and shift at FF (TT +17.2)
+``scan_en`` in the shift mode              +1,721 ps of setup at SS, to a clock gate
+mean register arrival                      321.0 ps at SS, 251.8 at TT, 216.5 at FF
+largest port register gap from that mean   12.4 ps at SS, 9.2 at TT, 10.4 at FF, 0 of
+                                           1,877 over the 32 ps limit
+clock skew, clock pin slew at TT           33.0 ps, 32.1 ps
+power on the workload, TT (estimate)       248.7 mW, 201.8 mW of it in the memories
+leakage at TT (estimate)                   3.25 mW
+synthesized cells, routed cells            116,911 (the flow counts 116,933), 140,957
+timed endpoints, exceptions                141,129; 1 exception, 0 excepted endpoints
+static IR drop (estimate)                  1.14% VDD, 1.01% VSS
+DRC                                        0 violations on 172 of 858 windows
+mutants, coverage                          28 of 30 and 18 of 20; 100% and 100%
+=========================================  ==========================================
 
 Worst paths
 -----------
@@ -102,3 +102,10 @@ the ECO stage padded hold to its 11 ps aim.
 In the ``shift`` mode ``scan_en`` is now timed: its worst path reaches a clock gate's
 test enable in slice 0's search buffer with +1,721 ps of setup at SS, and its hold is
 not among the worst. Before release 1.4 both modes held it by case analysis.
+
+Not run
+-------
+
+The release bars (``--release``) were not part of this run. The DRC deck ran on 172 of
+the die's 858 windows, and the memories' timing, power and IR drop rest on their
+typical-only views.

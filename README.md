@@ -26,7 +26,7 @@ Both rules were added after the RTL freeze (record
 
 ## Sign-off and release
 
-**Release 1.4, the layout of commit 40ed2b9, sign-off not finished.** Release
+**Release 1.4, the layout of commit 40ed2b9, signed off at commit 1796c52.** Release
 1.4 is release 1.3's 640 ps grade with six faults at the ports mended and the scan
 enable timed. Its outline, pins and pin order are those of releases 1.2 and 1.3, and
 its per-cycle throughput is unchanged, so it drops in where they stand. The mends
@@ -52,34 +52,29 @@ the 200 MHz shift clock with its 2.5 ns budget; `make scan-enable-report` gives 
 tree (354 to 564 ps at SS) and slack. The layout (run layout-14-1, record
 [layout14](runs/layout14.rst)) is release 1.3's flow run once on the mended RTL.
 
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of commit 8e7731c
-(run full-8, record [signoff14](runs/signoff14.rst)) used the layout that layout-14-1
-had built there from an empty build folder (final DEF SHA-256 943d336d; synthesis ran
-again for the new bench list in `design.json` and wrote the same netlist), held
-releases 1.0, 1.1 and 1.2, which `make releases` had rebuilt from their commits in
-that clone, to their SHA-256, ran the project's own checks, which all passed, and started the whole sign-off of
-`signoff/bromo_rte-1.4.toml`. Every one of its checks that finished passed: 23 in both
-modes (lock, size, design, structure, bench, coverage, equiv, mutants, frozen, lvs,
-rtl, gatesim, grid, crossings, drc, power, macros, placement, ir, electrical,
-parasitics, slack and corners), with setup +8.9 ps at SS and hold +11.0 ps at FF, the
-worst of both modes and three corners, and 0 changes to pins, pin order and outline
-against release 1.2's final DEF. The run had not finished when it had to be stopped:
-sign-off was auditing the `shift` mode's constraints for its sdc, constrained and
-exceptions checks (the `func` mode's audit alone took an hour), and clocks, routing,
-levels, goals, faults and record had not printed. **Release 1.4 therefore has no
-SIGNOFF PASS yet**, and `runs/signoff.csv` has no rows for it. Sign-off's early run on
-the placed DEF (run early-8) passed sdc, constrained and exceptions with the new
-`shift` constraints. The release bars have not been run on release 1.4. `make handoff`
-(run handoff-6, record [handoff14](runs/handoff14.rst)) built every hand-off view of
-release 1.4, read each Liberty view back within 1.1 ps of flat timing, and found the
-abstract's 1,331 pins equal to release 1.2's. The commits after 8e7731c change no
-input of the layout or of sign-off, only documents and run records.
+`make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of commit 1796c52
+with an empty build folder (run full-9, record [signoff14](runs/signoff14.rst)) built
+the layout again as layout-14-1 (final DEF SHA-256 943d336d), rebuilt releases 1.0, 1.1
+and 1.2 from their commits and held them to their SHA-256, ran the project's own
+checks, which all passed, and the whole sign-off of `signoff/bromo_rte-1.4.toml`. It
+ended in **SIGNOFF PASS** with 29 checks in both modes, setup +8.9 ps at SS and hold
++11.0 ps at FF, the worst of both modes and three corners, and 0 changes to pins, pin
+order and outline against release 1.2's final DEF; `signoff/pending` is empty and
+`runs/signoff.csv` holds its 17 figures. An earlier run at commit 8e7731c (full-8) had
+passed the first 23 checks and was stopped in the constraint audit. The release bars
+have not been run on release 1.4. `make handoff` (run handoff-6, record
+[handoff14](runs/handoff14.rst)) built every hand-off view of release 1.4, read each
+Liberty view back within 1.1 ps of flat timing, and found the abstract's 1,331 pins
+equal to release 1.2's. Commit 45482a5 adds the slice fence check to the bench (run
+function-8, record [function8](runs/function8.rst)), which sign-off's function and
+gate-level checks passed on the same netlists; the other commits after 1796c52 change
+no input of the layout or of sign-off, only documents and run records.
 
 **Release 1.3, commit eba0bcd.** The 640 ps grade of release 1.2's function, signed
 off by `make signoff` (run full-7, record [signoff13](runs/signoff13.rst)), with its
 hand-off views from run handoff-5 (record [handoff13](runs/handoff13.rst)). Its
 release bars were not run. It has the six faults that release 1.4 mends and leaves
-`scan_en` untimed, so release 1.4 replaces it once release 1.4 is signed off.
+`scan_en` untimed, so release 1.4 replaces it.
 
 **Release 1.2, commit f1ecb71.** A new layout of release 1.0's netlist at 678 ps,
 signed off by `make signoff` at commit f1ecb71 (run full-6, record
@@ -101,7 +96,7 @@ layout there with that commit's scripts, and runs that commit's own rule for the
 earlier releases, which checks out commit c98fe8e in `build/release-1.2/build/release-1.1`
 and rebuilds release 1.0's layout and release 1.1's margin ECO there. It fails unless
 all three final DEFs have their released SHA-256 (release 1.0 4c62932b, release 1.1
-f58e7108, release 1.2 3edc24f5); in full-8's clone they were rebuilt from an empty build folder. `make signoff-1.2` and `make handoff-1.2`
+f58e7108, release 1.2 3edc24f5); in full-9's clone they were rebuilt from an empty build folder. `make signoff-1.2` and `make handoff-1.2`
 run release 1.2's own sign-off and hand-off targets in its checkout, and `make
 signoff-1.0`, `signoff-1.1`, `handoff-1.0` and `handoff-1.1` those of the earlier
 releases, through release 1.2's rules. Release 1.3 is rebuilt by checking out commit
@@ -110,51 +105,48 @@ eba0bcd, and CI builds only release 1.4.
 ## Targets and measured results
 
 Figures come from the runs named in the table; the run table and records are in
-[runs/](runs/runs.rst). `full-8` is the whole sign-off of release 1.4's final layout
+[runs/](runs/runs.rst). `full-9` is the whole sign-off of release 1.4's final layout
 `layout-14-1` (final DEF SHA-256 943d336d), made by `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of commit 8e7731c. `layout-14-1` also names the flow's reports and the
-project's own checks of that layout, which full-8 repeated on the same DEF, and
-`function-7` the function checks of the mended RTL. Release 1.3's figures are from
-full-7 and layout-13-5. Figures that rest on the memories' typical-only timing view are
-estimates.
+on a clean clone of commit 1796c52. `layout-14-1` also names the flow's reports and the
+project's own checks of that layout, which full-9 repeated on the same DEF, and
+`function-7` and `function-8` the function checks of the mended RTL. Release 1.3's
+figures are from full-7 and layout-13-5. Figures that rest on the memories' typical-only
+timing view are estimates.
 
 | target | limit | release 1.4 | run | release 1.3 (full-7, layout-13-5) |
 |---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS | not reached: 23 checks passed, then the run was stopped in the `shift` mode's constraint audit, before clocks, routing, goals and record | full-8 | PASS, 29 checks; release bars not run |
-| clock at SS 0.63 V 100 C | 640 ps | setup slack +8.9 ps (sign-off, worst of both modes and three corners) | full-8 | +13.56 ps |
-| hold | goal: hold slack of 10 ps | hold slack +11.0 ps at FF (sign-off, worst of both modes and three corners) | full-8 | +11.06 ps |
-| `scan_en` in shift, 200 MHz | 2.5 ns outside | timed; tree 354 to 564 ps at SS, 192 to 299 ps at FF; +1,721 ps of setup (sign-off), +157 ps of hold at FF (own report) | full-8, layout-14-1 | not timed |
+| sign-off verdict, both modes | SIGNOFF PASS | PASS, 29 checks; release bars not run | full-9 | PASS, 29 checks; release bars not run |
+| clock at SS 0.63 V 100 C | 640 ps | setup slack +8.9 ps (sign-off, worst of both modes and three corners) | full-9 | +13.56 ps |
+| hold | goal: hold slack of 10 ps | hold slack +11.0 ps at FF (sign-off, worst of both modes and three corners) | full-9 | +11.06 ps |
+| `scan_en` in shift, 200 MHz | 2.5 ns outside | timed; tree 354 to 564 ps at SS, 192 to 299 ps at FF; +1,721 ps of setup (sign-off), +157 ps of hold at FF (own report) | full-9, layout-14-1 | not timed |
 | cells | about 80,000 (106,000 at two slices) | 116,933 synthesized at 640 ps, 140,957 placed and routed, spares included | layout-14-1 | 118,856 and 145,955 |
 | connections, macros | 1,024 and 44 planned | 512 and 22 (two slices) | synth_slice_count | the same |
 | utilization | 63% at the start | 64.7% routed, with macros and taps | layout-14-1 | 65.2% |
 | cell area | none stated | 21,765 um2 of standard cells and 385 um2 of taps (own cell check), 29,494 um2 of macros | layout-14-1 | 22,212 um2 |
-| outline, pins, pin order | as release 1.2 | die 326.538 x 252.180 um (82,346 um2); frozen check passed with 0 changes against release 1.2's final DEF | full-8 | the same |
-| static IR drop per rail | 3% | 1.14% VDD, 1.01% VSS (estimate) | full-8 | 1.14% VDD, 1.01% VSS |
-| power, workload | none stated | 248.7 mW at TT at 640 ps (estimate; summed from sign-off's power table with the 106 mW that its configuration adds for the memories) | full-8 | 249.3 mW at TT |
+| outline, pins, pin order | as release 1.2 | die 326.538 x 252.180 um (82,346 um2); frozen check passed with 0 changes against release 1.2's final DEF | full-9 | the same |
+| static IR drop per rail | 3% | 1.14% VDD, 1.01% VSS (estimate) | full-9 | 1.14% VDD, 1.01% VSS |
+| power, workload | none stated | 248.7 mW at TT at 640 ps (estimate, with the 106 mW that the sign-off configuration adds for the memories) | full-9 | 249.3 mW at TT |
 | SLVT cells | at most 25% | 13.22% (18,628 of 140,957) | layout-14-1 | 10.46% |
 | clock insertion | at most 380 ps | 331.2 to 366.7 ps at SS, 220.2 to 247.8 ps at FF (own clock report, sign-off's extraction) | layout-14-1 | 319.6 to 362.2 ps and 214.2 to 244.3 ps |
-| clock skew with memories | within 60 ps | 35.5 ps at SS, 27.6 ps at FF (own clock report); sign-off's clocks check not reached | layout-14-1 | 42.6 and 30.0 ps; 41.5 ps |
-| port registers against the mean arrival | within 30 ps | not measured: sign-off's clocks check not reached | full-8 | 16.0 ps at SS, 8.1 ps at FF |
+| clock skew with memories | within 60 ps | 35.5 ps at SS, 27.6 ps at FF (own clock report); 33.0 ps (sign-off) | layout-14-1, full-9 | 42.6 and 30.0 ps; 41.5 ps |
+| port registers against the mean arrival | within 30 ps | 12.4 ps at SS, 10.4 ps at FF, from a mean of 321.0 and 216.5 ps (sign-off) | full-9 | 16.0 ps at SS, 8.1 ps at FF |
 | hold buffers | under 7% of cell area | 9,133 cells, 3.66%, none RVT (own cell check) | layout-14-1 | 10,794 cells, 4.15% |
-| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows | layout-14-1, full-8 | 0, 0 |
+| router DRC, overflow | 0 | 0, 0; sign-off drc 0 violations on 172 of 858 windows | layout-14-1, full-9 | 0, 0 |
 | South port region | beside the `cpl_` pins | 497 cells, all within 15 um of the core edge (own floorplan check) | layout-14-1 | 496 cells |
 | spare cells | islands about every 50 um, none in a macro channel | 25 islands of 14 cells, flops on the scan chains, none between macro columns | layout-14-1 | the same |
-| `ack_per_cycle` | at least 1.0 | 1.0 | full-8 | 1.0 |
-| `slice_ack_per_cycle` | at least 0.5 | 0.506 | full-8 | 0.506 |
-| `holes_per_cycle` | at least 1.0 | 1.0 | full-8 | 1.0 |
-| `resend_bytes_per_cycle` | at least 32 | 32 | full-8 | 32 |
-| `ack_to_resend_cycles` | at most 16 | 14 | full-8 | 14 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | full-8 | 28 of 30, 18 of 20 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | full-8 | 99.85% and 99.56% |
+| `ack_per_cycle` | at least 1.0 | 1.0 | full-9 | 1.0 |
+| `slice_ack_per_cycle` | at least 0.5 | 0.506 | full-9 | 0.506 |
+| `holes_per_cycle` | at least 1.0 | 1.0 | full-9 | 1.0 |
+| `resend_bytes_per_cycle` | at least 32 | 32 | full-9 | 32 |
+| `ack_to_resend_cycles` | at most 16 | 14 | full-9 | 14 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | full-9, function-8 | 28 of 30, 18 of 20 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | full-9, function-8 | 99.85% and 99.56% |
 | bench runs | at most 12, under 40 s together | 12 runs | function-7 | 9 runs |
 
 ## What was not run or is estimated
 
-- Release 1.4's whole sign-off (run full-8) was stopped before its last checks (sdc,
-  constrained and exceptions of the `shift` mode's audit, clocks, routing, levels,
-  goals, faults and record), so it has no verdict; the 23 checks that finished passed.
-  Its release bars (`signoff run signoff/bromo_rte-1.4.toml --release`) have not been
-  run. Release 1.2 stays the release signed off under the release bars.
+- Release 1.4's release bars (`signoff run signoff/bromo_rte-1.4.toml --release`) have
+  not been run, so release 1.2 stays the release signed off under the release bars.
 - The held-bit cases reached the old fault at one of the six queue depths they sweep
   (record function7). The bench holds each completion to its slice's fence since commit
   45482a5, which run function-8 checked with the function and gate-level checks alone;

@@ -2,8 +2,7 @@ Whole sign-off of release 1.4
 =============================
 
 Run full-9 was ``make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean clone
-of commit 1796c52 with an empty build folder, on a machine with no other runs for its
-first 45 minutes. Make built release 1.4's layout, which came out as layout-14-1 again
+of commit 1796c52 with an empty build folder. Make built release 1.4's layout, which came out as layout-14-1 again
 (final DEF 943d336d), and beside it ``make releases`` rebuilt releases 1.0, 1.1 and 1.2
 from their commits, bit for bit:
 

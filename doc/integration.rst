@@ -15,9 +15,8 @@ at the ports (release note, Release 1.4) and times ``scan_en`` in the shift mode
 the same per-cycle throughput, outline, pins and pin order as releases 1.2 and 1.3
 (sign-off's frozen check against release 1.2's final DEF), so it drops in where they
 stand. Replace release 1.3 with it: release 1.3 can send a completion before a resend
-that still reads the command's buffer. Release 1.2 (commit f1ecb71, runs full-6 and
-release-4) stays the release signed off under the release bars until release 1.4's
-release run has passed. Releases 1.1 (commit c98fe8e) and 1.0 (commit 4044275) stay
+that still reads the command's buffer. Release 1.4 also passed the release bars (run
+release-5). Releases 1.1 (commit c98fe8e) and 1.0 (commit 4044275) stay
 available, and ``make releases`` rebuilds all three earlier releases bit for bit.
 
 Neighbours

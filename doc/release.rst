@@ -44,7 +44,9 @@ had to guess before, and four statements that were untrue are corrected. The lay
 release 1.3's flow run once on the mended RTL (run layout-14-1), and the whole
 sign-off of ``signoff/bromo_rte-1.4.toml`` at commit 1796c52 (run full-9) ended in
 SIGNOFF PASS with 29 checks in both modes, setup +8.9 ps at SS and hold +11.0 ps at
-FF, and 0 changes to pins, pin order and outline against release 1.2.
+FF, and 0 changes to pins, pin order and outline against release 1.2. Under the
+release bars (run release-5, at commit 1ea583a) it ended in SIGNOFF PASS with 30
+checks.
 
 ==========================================  ===================  ===================
 Figure                                      Release 1.3          Release 1.4
@@ -68,7 +70,7 @@ bench runs, coverage of lines               9, 99.85%            12, 100%
 router violations                           0                    0
 ==========================================  ===================  ===================
 
-What was not run or is estimated: release 1.4's release bars; the memories' insides and
+What was not run or is estimated: the memories' insides and
 their typical-only timing; DRC beyond the sampled windows; LVS beyond tracing;
 crossings in the ``shift`` mode. Release 1.4's hand-off views are built
 by ``make handoff`` (run handoff-6), each Liberty view read back against flat timing,

@@ -942,3 +942,15 @@ folder.
      - 
      - 
      - function8: the bench holds South words to the slice's fence; bench, coverage 100%/100%, mutants 28/30 and 18/20, gatesim passed
+   * - release-5
+     - 1ea583a (full-9's clone)
+     - signoff --release
+     - 140,957
+     - +8.9
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 on 172 of 858 windows
+     - 64.7%
+     - 21,765
+     - release5: SIGNOFF PASS under the release bars, 30 checks in both modes, in 2 h 36 min

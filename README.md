@@ -26,7 +26,7 @@ Both rules were added after the RTL freeze (record
 
 ## Sign-off and release
 
-**Release 1.4, the layout of commit 40ed2b9, signed off at commit 1796c52.** Release
+**Release 1.4, the layout of commit 40ed2b9, signed off at commit 1796c52 and under the release bars at commit 1ea583a.** Release
 1.4 is release 1.3's 640 ps grade with six faults at the ports mended and the scan
 enable timed. Its outline, pins and pin order are those of releases 1.2 and 1.3, and
 its per-cycle throughput is unchanged, so it drops in where they stand. The mends
@@ -61,8 +61,10 @@ ended in **SIGNOFF PASS** with 29 checks in both modes, setup +8.9 ps at SS and 
 +11.0 ps at FF, the worst of both modes and three corners, and 0 changes to pins, pin
 order and outline against release 1.2's final DEF; `signoff/pending` is empty and
 `runs/signoff.csv` holds its 17 figures. An earlier run at commit 8e7731c (full-8) had
-passed the first 23 checks and was stopped in the constraint audit. The release bars
-have not been run on release 1.4. `make handoff` (run handoff-6, record
+passed the first 23 checks and was stopped in the constraint audit. `signoff run
+signoff/bromo_rte-1.4.toml --release -j 8` in full-9's clone, pulled to commit 1ea583a
+(run release-5, record [release5](runs/release5.rst)), ended in SIGNOFF PASS under the
+release bars with 30 checks in both modes. `make handoff` (run handoff-6, record
 [handoff14](runs/handoff14.rst)) built every hand-off view of release 1.4, read each
 Liberty view back within 1.1 ps of flat timing, and found the abstract's 1,331 pins
 equal to release 1.2's. Commit 45482a5 adds the slice fence check to the bench (run
@@ -115,7 +117,7 @@ timing view are estimates.
 
 | target | limit | release 1.4 | run | release 1.3 (full-7, layout-13-5) |
 |---|---|---|---|---|
-| sign-off verdict, both modes | SIGNOFF PASS | PASS, 29 checks; release bars not run | full-9 | PASS, 29 checks; release bars not run |
+| sign-off verdict, both modes | SIGNOFF PASS | PASS, 29 checks; PASS under the release bars, 30 checks | full-9, release-5 | PASS, 29 checks; release bars not run |
 | clock at SS 0.63 V 100 C | 640 ps | setup slack +8.9 ps (sign-off, worst of both modes and three corners) | full-9 | +13.56 ps |
 | hold | goal: hold slack of 10 ps | hold slack +11.0 ps at FF (sign-off, worst of both modes and three corners) | full-9 | +11.06 ps |
 | `scan_en` in shift, 200 MHz | 2.5 ns outside | timed; tree 354 to 564 ps at SS, 192 to 299 ps at FF; +1,721 ps of setup (sign-off), +157 ps of hold at FF (own report) | full-9, layout-14-1 | not timed |
@@ -145,8 +147,6 @@ timing view are estimates.
 
 ## What was not run or is estimated
 
-- Release 1.4's release bars (`signoff run signoff/bromo_rte-1.4.toml --release`) have
-  not been run, so release 1.2 stays the release signed off under the release bars.
 - The held-bit cases reached the old fault at one of the six queue depths they sweep
   (record function7). The bench holds each completion to its slice's fence since commit
   45482a5, which run function-8 checked with the function and gate-level checks alone;
